@@ -1,0 +1,469 @@
+Paragonite-LDC specification
+============================
+
+Paragonite-LDC predistorts video for a VR headset lens. For every output pixel
+it computes one source coordinate per color, so that the lens's radial
+distortion and its lateral chromatic aberration are cancelled, and resamples
+each color bilinearly from a 16-row line buffer. The block is hardened once as
+the macro ``ldc`` on ASAP7 at 1.0 GHz, and the display subsystem places four
+copies in a row (``ldc_array``), each serving one half of a 1920 x 1920 panel at
+144 Hz, about 0.3 pixels per cycle.
+
+The mapping follows the radial backward model of "Barrel distortion correction
+jointly with color demosaicking" (section III) and the per-color distortion
+centres of "Non-linear spatial warping of endoscopic images" (section 2).
+
+
+Data flow
+---------
+
+Source pixels arrive on the source stream and are packed eight to a word into
+the line buffer. The raster coordinate generator walks the output frame in
+raster order and feeds every output pixel, and a few probe points per row,
+through three polynomial evaluators. The bounds stage turns the probes into
+the range of source rows that each output row may read, clamps each pixel's
+rows to that range and decides which colors are black. The conflict scheduler
+turns each pixel into row fetches, merges fetches of one word, and issues at
+most one access per bank per cycle. The selection network writes the returned
+words into per-color sample entries, and the bilinear interpolators read the
+2 x 2 neighbourhood of each color at the head of the lookahead queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Job
+   * - register file
+     - ``u_regs``
+     - APB4 slave on ``pclk``, staging registers, commit and status crossings,
+       the two frame configuration slots on ``clk``
+   * - source writer
+     - ``u_writer``
+     - source stream, row and frame tracking, packing, bank writes, row slot
+       table
+   * - raster coordinate generator
+     - ``u_coord``
+     - output raster, probes, offsets, squared radius, ``rho``, ``rho^2``,
+       ``rho^3``, row bounds, clamping and window test
+   * - polynomial evaluators
+     - ``u_poly_r``, ``u_poly_g``, ``u_poly_b``
+     - scale and source coordinates for one color
+   * - conflict scheduler
+     - ``u_sched``
+     - tag compares, merging, sample entry allocation, read posting and grant,
+       lookahead queue
+   * - line buffer
+     - ``u_linebuf``
+     - eight banks ``u_bank0`` to ``u_bank7``, bank command and read data
+       registers
+   * - selection network
+     - ``u_select``
+     - sample entries and the 2 x 2 neighbourhood at the head
+   * - bilinear interpolators
+     - ``u_interp_r``, ``u_interp_g``, ``u_interp_b``
+     - weighting, rounding, saturation, black
+   * - output stage
+     - ``u_out``
+     - output queue and skid buffer
+   * - timing bus register
+     - ``u_tbus``
+     - the single pass-through register of the display timing bus
+
+
+Number formats
+--------------
+
+All arithmetic below is exact integer arithmetic. ``>>>`` is an arithmetic
+(flooring) right shift of a signed value, ``>>`` a logical shift, and
+``floor`` rounds towards minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - panel coordinates ``px``, ``py``, lens centre ``CX``, ``CY``, window
+       offset ``WX``, ``WY``
+     - unsigned 11-bit integers
+   * - offsets ``dx``, ``dy``
+     - signed 12-bit integers
+   * - squared radius ``r2``
+     - unsigned 23-bit integer
+   * - ``rho``, ``rho2``, ``rho3``
+     - unsigned 16-bit fractions (value / 65536)
+   * - coefficients ``K1``, ``K2``, ``K3``
+     - signed 16-bit, 15 fraction bits (Q1.15)
+   * - scale ``s``
+     - signed, 16 fraction bits (at most 19 bits)
+   * - per-color centre ``CXc``, ``CYc``
+     - unsigned integers in source coordinates (11 and 12 bits)
+   * - source coordinates ``xs``, ``ys``
+     - signed, 6 fraction bits
+   * - samples and outputs
+     - unsigned 10-bit
+
+
+Mapping
+-------
+
+The output frame is ``OUT_W`` x ``OUT_H`` pixels and its pixel ``(ox, oy)``
+sits at panel coordinates ``px = WX + ox``, ``py = WY + oy``.
+
+1. Offsets: ``dx = px - CX`` and ``dy = py - CY``.
+2. Squared radius: ``r2 = dx*dx + dy*dy``. In raster order it is computed
+   incrementally, ``r2(x+1) = r2(x) + 2*dx + 1``, and a row's start from the
+   previous row's, ``r2(0, y+1) = r2(0, y) + 2*dy + 1``, so no multiplier is
+   needed.
+3. Radius term: with ``n = RSQ_SHIFT``, ``rho = (r2 + h) >> n`` where
+   ``h = 2**(n-1)`` for ``n > 0`` and ``h = 0`` for ``n = 0`` (round to
+   nearest, halves up), saturated at 65535.
+4. Powers: ``rho2 = (rho * rho) >> 16`` and ``rho3 = (rho2 * rho) >> 16``.
+5. Scale, per color: ``s = 65536 + ((K1*rho) >>> 15) + ((K2*rho2) >>> 15) +
+   ((K3*rho3) >>> 15)``. Each product truncates on its own.
+6. Source coordinates, per color: ``xs = 64*CXc + ((dx*s) >>> 10)`` and
+   ``ys = 64*CYc + ((dy*s) >>> 10)``.
+
+The integer parts are ``x0 = floor(xs/64)`` and ``y0 = floor(ys/64)``, and
+the fractions ``fx = xs & 63`` and ``fy = ys & 63``.
+
+
+Row bounds and clamping
+-----------------------
+
+Before output row ``y`` is read, the generator evaluates probe points of that
+row through the same pipeline, so they carry exactly the truncations of the
+pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - ``rho`` used
+     - Colors it bounds
+   * - left end
+     - that of ``(0, y)``
+     - all three
+   * - right end
+     - that of ``(OUT_W-1, y)``
+     - all three
+   * - lens-centre column
+     - that of ``dx = 0``, only where ``WX <= CX <= WX + OUT_W - 1``
+     - all three
+   * - stationary radius ``i`` of color ``c`` (``i`` = 0, 1)
+     - ``STAT_RHOi_c``, only where enabled and where it lies within the
+       row's range of ``rho`` (from its least value, at the lens-centre
+       column or the nearer end, to the larger of the two ends)
+     - color ``c`` only
+
+A probe's row offset is the ``dy`` of row ``y``, and for the centre and
+stationary probes ``dx`` is taken as 0, since only ``ys`` is used. The row
+bounds are ``lo(y)``, the least, and ``hi(y)``, the greatest ``floor(ys/64)``
+over the probes. Each color's ``ys`` is then clamped to
+``[64*lo(y), 64*hi(y) + 63]`` before anything else uses it, in the RTL and
+the model alike. A clamp that moves ``ys`` by more than 16 (a quarter row)
+sets ``ERROR.CLAMP``.
+
+The rows that output row ``y`` may read are ``first(y) = clip(lo(y))`` to
+``last(y) = clip(hi(y) + 1)``, where ``clip`` limits a row to
+``[0, SRC_H - 1]``.
+
+
+Window, black and fetches
+-------------------------
+
+A color of a pixel is black (0) when its clamped coordinate lies outside the
+source window: ``xs < 0``, ``ys < 0``, ``x0 > SRC_W - 1``, ``y0 > SRC_H - 1``,
+``x0 = SRC_W - 1`` with ``fx != 0``, or ``y0 = SRC_H - 1`` with ``fy != 0``.
+A black color fetches nothing.
+
+Otherwise the color reads the samples ``p00 = S(x0, y0)``,
+``p01 = S(x0+1, y0)``, ``p10 = S(x0, y0+1)`` and ``p11 = S(x0+1, y0+1)``.
+Column ``x0 + 1`` is fetched only if it is at most ``SRC_W - 1``, and row
+``y0 + 1`` only if it is at most ``SRC_H - 1``. A sample that is not fetched
+is 0, and its weight is then 0 by the window rule.
+
+A fetched row that the line buffer does not hold (its slot holds another row,
+or the row was never written) makes that color black and sets
+``ERROR.SLOT``. With a map that keeps the programming rules this happens only
+for rows that a frame start in mid-frame left unwritten.
+
+
+Interpolation
+-------------
+
+For each color that is not black::
+
+    top = p00*(64 - fx) + p01*fx
+    bot = p10*(64 - fx) + p11*fx
+    sum = top*(64 - fy) + bot*fy
+    out = min((sum + 2048) >> 12, 1023)
+
+The output word is ``{2'b00, red, green, blue}`` with red in bits 29:20, green
+in 19:10 and blue in 9:0, the same layout as a source word.
+
+
+Line buffer
+-----------
+
+The buffer holds 16 rows of up to 1,024 pixels in eight single-port 256 x 256
+SRAMs. Source rows are numbered by a 16-bit sequence number that counts every
+written row and continues across frames. Row ``q`` lives in slot ``q mod 16``,
+which is bank ``q mod 8``, half ``(q >> 3) & 1``. Pixel ``x`` of the row is in
+word ``128*half + (x >> 3)``, at bits ``30*(x & 7) + 29`` to ``30*(x & 7)``.
+Bits 255:240 are written as 0. Each slot records the sequence number of its
+row and whether the row is complete.
+
+A word that spans pixels ``x0`` and ``x0 + 1`` (``x0 & 7 = 7``) is a
+straddle: that color and row needs two words of one bank.
+
+Sequence numbers compare modulo 2**16, as signed differences, so a frame of
+up to 2,048 rows never meets the wrap.
+
+
+Rows and frames
+---------------
+
+A source frame begins with the pixel that has ``s_axis_tuser`` set. Its row
+``r`` (0 to ``SRC_H - 1``) gets sequence number ``B + r``, where ``B`` is the
+frame's base, the next free sequence number. A row ends with the pixel that
+has ``s_axis_tlast`` set.
+
+The writer starts row ``q`` only when ``q - 16`` is below every row that the
+reader may still read. The reader keeps these rows: from the rows of the
+oldest output row that has a pixel between the generator's probes and the
+head of the lookahead queue, and from the probed next row, the least
+``B + first(y)``. Before the first probes of a frame the reader keeps every
+row of that frame. The new row's slot is marked incomplete at its first word
+and complete at its last word.
+
+The generator starts output row ``y`` only once row ``B + last(y)`` is
+complete, or the writer has given up that frame's rows (see below). Under the
+programming rules an output row reads at most 14 rows, one more is being
+written, and one is spare.
+
+Frame configurations: the staged registers become a frame's configuration
+when that frame's first source pixel is accepted, if a commit is pending.
+Otherwise the frame keeps the configuration of the frame before it. Two
+configuration slots are kept, so the writer can start frame ``N + 1`` while
+output frame ``N`` is still being produced. A third frame start waits (with
+``s_axis_tready`` low) until output frame ``N`` has left the generator. Every
+slot of the coordinate pipeline carries its frame's configuration select, so
+pixels of two frames never mix coefficients.
+
+The output frame is ``OUT_W`` x ``OUT_H`` pixels. ``m_axis_tuser`` marks its
+first pixel and ``m_axis_tlast`` the last pixel of each row. A frame whose
+configuration has ``CTRL.ENABLE`` at 0 is written into the line buffer and
+produces no output.
+
+
+Malformed source streams
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+     - Status bit
+   * - a row ends early (``s_axis_tlast`` before ``SRC_W`` pixels)
+     - the rest of the row is written as black
+     - ``ERROR.SHORT_ROW``
+   * - a row longer than ``SRC_W``
+     - pixels beyond the width are dropped until ``s_axis_tlast``
+     - ``ERROR.LONG_ROW``
+   * - rows beyond ``SRC_H``, or pixels before the first frame start
+     - dropped until the next frame start
+     - ``ERROR.OUTSIDE``
+   * - a frame start in mid-frame
+     - a partial row is completed with black, the frame's remaining rows are
+       never written, and fetches of them give black; the new frame starts
+       with this pixel
+     - ``ERROR.MID_FRAME``
+
+A row that ends early holds ``s_axis_tready`` low while the writer fills the
+rest of the row, one word per cycle at most. Nothing waits forever: the
+generator counts rows that a frame start in mid-frame gave up as resolved.
+
+
+Register file
+-------------
+
+The APB4 port on ``pclk`` has zero wait states. ``apb_pready`` and
+``apb_prdata`` are registered. Addresses are byte addresses and every
+register is one 32-bit word. ``apb_pstrb`` selects the bytes of a write.
+A write to an unmapped address or to a read-only register, or a write to a
+staging register while a commit is pending, is refused with ``apb_pslverr``
+and changes nothing. Reads of write-only bits return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``CTRL``
+     - staged
+     - [0] ``ENABLE``, [1] ``CLEAR_ERRORS``
+     - 0
+   * - 0x004
+     - ``STATUS``
+     - read
+     - [0] ``COMMIT_PENDING``, [1] ``CLK_READY`` (``clk`` out of reset)
+     - 0
+   * - 0x008
+     - ``COMMIT``
+     - write
+     - [0] 1 requests a commit
+     - 0
+   * - 0x00C
+     - ``OUT_SIZE``
+     - staged
+     - [10:0] ``OUT_W`` (1 to 1,024), [27:16] ``OUT_H`` (1 to 2,048)
+     - 0
+   * - 0x010
+     - ``SRC_SIZE``
+     - staged
+     - [10:0] ``SRC_W`` (1 to 1,024), [27:16] ``SRC_H`` (1 to 2,048)
+     - 0
+   * - 0x014
+     - ``WIN_OFFSET``
+     - staged
+     - [10:0] ``WX``, [26:16] ``WY``
+     - 0
+   * - 0x018
+     - ``LENS_CENTER``
+     - staged
+     - [10:0] ``CX``, [26:16] ``CY``
+     - 0
+   * - 0x01C
+     - ``RSQ_SHIFT``
+     - staged
+     - [3:0] ``n``
+     - 0
+   * - 0x020 + 0x20*c
+     - ``K1_c``
+     - staged
+     - [15:0] ``K1`` of color ``c`` (0 red, 1 green, 2 blue)
+     - 0
+   * - 0x024 + 0x20*c
+     - ``K2_c``
+     - staged
+     - [15:0] ``K2``
+     - 0
+   * - 0x028 + 0x20*c
+     - ``K3_c``
+     - staged
+     - [15:0] ``K3``
+     - 0
+   * - 0x02C + 0x20*c
+     - ``CENTER_c``
+     - staged
+     - [10:0] ``CXc``, [27:16] ``CYc``
+     - 0
+   * - 0x030 + 0x20*c
+     - ``STAT_RHO0_c``
+     - staged
+     - [15:0] stationary ``rho``, [16] enable
+     - 0
+   * - 0x034 + 0x20*c
+     - ``STAT_RHO1_c``
+     - staged
+     - [15:0] stationary ``rho``, [16] enable
+     - 0
+   * - 0x080
+     - ``ERROR``
+     - read
+     - sticky: [0] ``CLAMP``, [1] ``SLOT``, [2] ``SHORT_ROW``, [3]
+       ``LONG_ROW``, [4] ``OUTSIDE``, [5] ``MID_FRAME``
+     - 0
+   * - 0x084
+     - ``FRAME_COUNT``
+     - read
+     - [15:0] output frames completed (last pixel transferred)
+     - 0
+
+Staged registers are read back as written. A commit is requested by writing 1
+to ``COMMIT``. The request crosses to ``clk`` and is taken at the first source
+frame start after it has crossed, at most four ``clk`` cycles after the write
+completes. ``COMMIT_PENDING`` is 1 from the write until the acknowledge has
+crossed back. A commit whose ``CTRL.CLEAR_ERRORS`` is 1 clears ``ERROR`` when
+it is taken. ``ERROR``, ``FRAME_COUNT`` and ``CLK_READY`` are copies that the
+register file refreshes continuously through the same request and acknowledge
+scheme, so a read can lag the ``clk`` side by up to about 16 ``pclk``
+cycles.
+
+
+Programming rules
+-----------------
+
+- ``OUT_W`` is at least 32. ``dx`` and ``dy`` stay within 12 bits signed.
+- ``RSQ_SHIFT`` is large enough that ``rho`` does not saturate in the window.
+- The scale ``s`` is positive everywhere in the window.
+- Along every output column, ``ys`` increases with the output row, so
+  ``lo(y)`` and ``hi(y)`` never decrease within a frame.
+- ``hi(y) - lo(y)`` is at most 12 (a vertical span of 12 source rows, 14 with
+  the row below).
+- Each stationary radius enabled in ``STAT_RHOi_c`` is a root of the
+  derivative of color ``c``'s scale in ``rho``, rounded to the nearest
+  integer.
+
+A map that breaks a rule still never stalls the block. Pixels may then be
+black, with ``ERROR.SLOT`` or ``ERROR.CLAMP`` set.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both are asserted asynchronously and released through a two-stage
+synchronizer of their own domain. The functional flip-flops take the
+synchronized reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. The line buffer,
+       both configuration slots (``ENABLE`` = 0), the pipeline, ``ERROR`` and
+       ``FRAME_COUNT`` are cleared. The register file keeps its staging
+       registers and accepts accesses, and a pending commit stays pending
+       until ``clk`` leaves reset and a frame start takes it.
+   * - ``presetn`` alone
+     - ``apb_pready`` falls at once. The staging registers return to their
+       reset values and a pending commit is withdrawn unless ``clk`` has
+       already taken it. ``clk`` keeps running with its last configuration.
+
+No transfer completes on the edge where a reset takes effect. The timing bus
+register has no reset and keeps passing the bus during either reset.
+
+
+Throughput
+----------
+
+Each output pixel needs six row fetches, three colors at rows ``y0`` and
+``y0 + 1``. In raster order a color's row changes word about once in eight
+pixels, so sample entries fetched ahead of the head keep the rate at one
+pixel per cycle when the colors share words. ``LOOKAHEAD`` pixels sit between
+allocation and the interpolator head, and each color-row has
+``LOOKAHEAD/8 + 3`` sample entries. The rates below are measured within rows,
+from the first to the last output transfer of each row, with the sink always
+ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload
+     - Target
+   * - ``worst_row_pixels_per_cycle``
+     - worst-case map, vertical span of 12 source rows within a row
+     - at least 0.5
+   * - ``shared_pixels_per_cycle``
+     - the three colors share words
+     - at least 0.99
