@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module ldc_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic meta;
+  logic sync;
+
+  // assert asynchronously, release on the second edge
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      meta <= 1'b0;
+      sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      sync <= meta;
+    end
+  end
+
+  // bypass in test mode so the tester controls the reset directly
+  assign rst_n = test_mode ? arst_n : sync;
+
+endmodule
