@@ -1,0 +1,582 @@
+// Four-copy array testbench
+
+`timescale 1ns / 1ps
+
+// one copy's source, sink, register port and checker
+module ldc_array_agent (
+  input  int          copy,
+  input  logic        clk,
+  input  logic        pclk,
+  input  logic        start,
+  input  int unsigned seed,
+  input  int          sink_ready_pct,
+  output logic [31:0] s_axis_tdata,
+  output logic        s_axis_tvalid,
+  input  logic        s_axis_tready,
+  output logic        s_axis_tuser,
+  output logic        s_axis_tlast,
+  input  logic [31:0] m_axis_tdata,
+  input  logic        m_axis_tvalid,
+  output logic        m_axis_tready,
+  input  logic        m_axis_tuser,
+  input  logic        m_axis_tlast,
+  output logic        apb_psel,
+  output logic        apb_penable,
+  output logic        apb_pwrite,
+  output logic [11:0] apb_paddr,
+  output logic [31:0] apb_pwdata,
+  output logic [3:0]  apb_pstrb,
+  input  logic [31:0] apb_prdata,
+  input  logic        apb_pready,
+  input  logic        apb_pslverr,
+  output bit          done,
+  output int          failures
+);
+
+  localparam int CASE_WORDS = 1 << 14;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_ERROR = 12'h080;
+  localparam logic [11:0] ADDR_FRAME_COUNT = 12'h084;
+
+  // Inputs change this long after an edge, because Verilator lets a task's assignment at the edge reach the
+  // flip-flops of that same edge.
+  localparam real DRIVE_SKEW = 0.1;
+
+  logic [31:0] case_words [CASE_WORDS];
+  int frames = 0;
+  int frame = 0;
+  int position = 0;
+  int frame_start [8] = '{default: 0};
+  int pixels_checked = 0;
+  int frames_completed = 0;
+  int monitor_frame = 0;
+  int monitor_index = 0;
+  int unsigned sink_random = 32'h1357_9BDF;
+  int unsigned source_random = 32'h2468_ACE0;
+  bit checks_on = 1'b0;
+
+  logic previous_valid = 1'b0;
+  logic previous_ready = 1'b0;
+  logic [31:0] previous_data = '0;
+  logic previous_user = 1'b0;
+  logic previous_last = 1'b0;
+
+  initial begin
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+    done = 1'b0;
+    failures = 0;
+  end
+
+  function automatic int unsigned xorshift(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("ERROR: copy %0d: %0s", copy, message);
+  endfunction
+
+  function automatic logic [31:0] source_pixel(input int x, input int y, input int f);
+    int red;
+    int green;
+    int blue;
+    red = ((x * 37) ^ (y * 101) ^ (f * 53)) & 1023;
+    green = ((x * 59 + 300) ^ (y * 17) ^ (f * 71)) & 1023;
+    blue = ((x * 11) ^ (y * 83 + 600) ^ (f * 97)) & 1023;
+    return {2'b00, red[9:0], green[9:0], blue[9:0]};
+  endfunction
+
+  // frame header fields after the writes
+  function automatic int header(input int f, input int field);
+    return case_words[frame_start[f] + 1 + 2 * case_words[frame_start[f]] + field];
+  endfunction
+
+  function automatic int out_w(input int f);
+    return header(f, 5);
+  endfunction
+
+  function automatic int pixel_count(input int f);
+    return header(f, 7);
+  endfunction
+
+  function automatic int next_output_frame(input int from);
+    int f;
+    f = from;
+    while (f < frames && pixel_count(f) == 0) f++;
+    return f;
+  endfunction
+
+  // sink
+  always @(posedge clk) m_axis_tready <= (xorshift(sink_random) % 100) < sink_ready_pct;
+
+  // output checker
+  always @(posedge clk) begin
+    int x;
+    int y;
+    logic [31:0] expected;
+
+    if (checks_on) begin
+      if (previous_valid && !previous_ready) begin
+        if (!m_axis_tvalid) fail("m_axis_tvalid dropped without a transfer");
+        else if (m_axis_tdata !== previous_data || m_axis_tuser !== previous_user || m_axis_tlast !== previous_last)
+          fail("output beat changed while stalled");
+      end
+
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        if (monitor_frame >= frames) fail($sformatf("output beat %08h beyond the expected pixels", m_axis_tdata));
+        else begin
+          x = monitor_index % out_w(monitor_frame);
+          y = monitor_index / out_w(monitor_frame);
+          expected = case_words[frame_start[monitor_frame] + 1 + 2 * case_words[frame_start[monitor_frame]] + 8
+                                + monitor_index];
+          if (m_axis_tdata !== expected)
+            fail($sformatf("frame %0d row %0d column %0d: expected %08h, got %08h",
+                           monitor_frame, y, x, expected, m_axis_tdata));
+          if (m_axis_tuser !== (monitor_index == 0)) fail($sformatf("row %0d column %0d: tuser %b", y, x, m_axis_tuser));
+          if (m_axis_tlast !== (x == out_w(monitor_frame) - 1))
+            fail($sformatf("row %0d column %0d: tlast %b", y, x, m_axis_tlast));
+          pixels_checked++;
+          monitor_index++;
+          if (monitor_index == pixel_count(monitor_frame)) begin
+            monitor_index = 0;
+            frames_completed++;
+            monitor_frame = next_output_frame(monitor_frame + 1);
+          end
+        end
+      end
+    end
+
+    previous_valid = m_axis_tvalid;
+    previous_ready = m_axis_tready;
+    previous_data = m_axis_tdata;
+    previous_user = m_axis_tuser;
+    previous_last = m_axis_tlast;
+  end
+
+  // APB
+  always @(posedge pclk) begin
+    if (checks_on && apb_pslverr === 1'b1 && apb_pready !== 1'b1) fail("apb_pslverr without apb_pready");
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    int waits;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = write ? 4'hF : 4'h0;
+    @(posedge pclk);
+    #(DRIVE_SKEW);
+    apb_penable = 1'b1;
+    waits = 0;
+    @(posedge pclk);
+    while (apb_pready !== 1'b1 && waits < 32) begin
+      waits++;
+      @(posedge pclk);
+    end
+    if (waits != 0) fail($sformatf("APB access to %03h took %0d wait states", address, waits));
+    if (apb_pslverr !== 1'b0) fail($sformatf("APB access to %03h refused", address));
+    read_data = apb_prdata;
+    #(DRIVE_SKEW);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    apb_transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic apb_read_settled(input logic [11:0] address, output logic [31:0] data);
+    logic [31:0] again;
+    repeat (40) @(posedge pclk);
+    apb_transfer(1'b0, address, 32'h0, data);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      apb_transfer(1'b0, address, 32'h0, again);
+      if (again === data) return;
+      data = again;
+    end
+    fail($sformatf("register %03h never read the same twice", address));
+  endtask
+
+  // source
+  task automatic send_frame(input int f);
+    int width;
+    int height;
+    int length;
+
+    width = header(f, 0);
+    height = header(f, 2);
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    for (int row = 0; row < height; row++) begin
+      length = (row == header(f, 3)) ? header(f, 4) : width;
+      for (int x = 0; x < length; x++) begin
+        if (xorshift(source_random) % 100 < 20) begin
+          @(posedge clk);
+          #(DRIVE_SKEW);
+        end
+        s_axis_tdata = source_pixel(x, row, f);
+        s_axis_tuser = row == 0 && x == 0;
+        s_axis_tlast = x == length - 1;
+        s_axis_tvalid = 1'b1;
+        do @(posedge clk); while (s_axis_tready !== 1'b1);
+        #(DRIVE_SKEW);
+        s_axis_tvalid = 1'b0;
+      end
+    end
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    logic [31:0] expected_error;
+    int writes;
+    int settle;
+
+    wait (start);
+    sink_random ^= seed * 32'h85EB_CA6B;
+    source_random ^= seed * 32'h9E37_79B9;
+
+    // load the case file
+    foreach (case_words[i]) case_words[i] = 32'hDEAD_BEEF;
+    $readmemh("tests/cases/array.hex", case_words);
+    if (case_words[0] !== 32'h4C44_4331) fail("tests/cases/array.hex does not start with LDC1");
+    frames = case_words[1];
+    if (frames < 1 || frames > 8) begin
+      fail($sformatf("array.hex has %0d frames", frames));
+      frames = 0;
+    end
+    position = 2;
+    for (int f = 0; f < frames; f++) begin
+      frame_start[f] = position;
+      position += 1 + 2 * case_words[position];
+      position += 8 + case_words[position + 7] + 1;
+    end
+    if (case_words[position] !== 32'h454E_4431) fail("tests/cases/array.hex does not end with END1");
+    monitor_frame = next_output_frame(0);
+    checks_on = 1'b1;
+
+    for (frame = 0; frame < frames; frame++) begin
+      // configure and commit
+      writes = case_words[frame_start[frame]];
+      if (writes > 0) begin
+        for (int i = 0; i < writes; i++)
+          apb_write(case_words[frame_start[frame] + 1 + 2 * i][11:0], case_words[frame_start[frame] + 2 + 2 * i]);
+        apb_write(ADDR_COMMIT, 32'h1);
+        apb_transfer(1'b0, ADDR_STATUS, 32'h0, value);
+        if (!value[0]) fail("COMMIT_PENDING is 0 after the commit");
+        repeat (12) @(posedge clk);
+      end
+
+      // send the frame and judge its results
+      $display("copy %0d: frame %0d", copy, frame);
+      send_frame(frame);
+      settle = 0;
+      while (monitor_frame <= frame && monitor_frame < frames && settle < 100000) begin
+        @(posedge clk);
+        settle++;
+      end
+      if (monitor_frame <= frame && monitor_frame < frames)
+        fail($sformatf("frame %0d stopped at pixel %0d", frame, monitor_index));
+      expected_error = header(frame, 8 + pixel_count(frame));
+      if (expected_error != 32'hFFFF_FFFF) begin
+        apb_read_settled(ADDR_ERROR, value);
+        if (value[5:0] !== expected_error[5:0])
+          fail($sformatf("frame %0d: ERROR %02h, expected %02h", frame, value[5:0], expected_error[5:0]));
+      end
+    end
+
+    // check the frame count
+    repeat (200) @(posedge clk);
+    apb_read_settled(ADDR_FRAME_COUNT, value);
+    if (value[15:0] != 16'(frames_completed))
+      fail($sformatf("FRAME_COUNT %0d, expected %0d", value[15:0], frames_completed));
+    if (pixels_checked == 0) fail("no output pixel was compared");
+    $display("copy %0d: %0d pixels compared, %0d frames", copy, pixels_checked, frames_completed);
+    done = 1'b1;
+  end
+
+endmodule
+
+module ldc_array_tb;
+
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic start = 1'b0;
+  int unsigned tbus_random = 32'hCAFE_0123;
+  logic [31:0] tbus_in = '0;
+  logic [31:0] tbus_out;
+  logic [31:0] tbus_history [4] = '{default: '0};
+  int tbus_edges = 0;
+  int tbus_failures = 0;
+
+  // copy ports
+  logic [31:0] s_axis_tdata [4];
+  logic s_axis_tvalid [4];
+  logic s_axis_tready [4];
+  logic s_axis_tuser [4];
+  logic s_axis_tlast [4];
+  logic [31:0] m_axis_tdata [4];
+  logic m_axis_tvalid [4];
+  logic m_axis_tready [4];
+  logic m_axis_tuser [4];
+  logic m_axis_tlast [4];
+  logic apb_psel [4];
+  logic apb_penable [4];
+  logic apb_pwrite [4];
+  logic [11:0] apb_paddr [4];
+  logic [31:0] apb_pwdata [4];
+  logic [3:0] apb_pstrb [4];
+  logic [31:0] apb_prdata [4];
+  logic apb_pready [4];
+  logic apb_pslverr [4];
+  logic [15:0] scan_out [4];
+  bit done [4];
+  int failures [4];
+
+  ldc_array dut (
+    .tbus_in         (tbus_in),
+    .tbus_out        (tbus_out),
+    .clk_0           (clk),
+    .rst_n_0         (rst_n),
+    .pclk_0          (pclk),
+    .presetn_0       (presetn),
+    .s_axis_tdata_0  (s_axis_tdata[0]),
+    .s_axis_tvalid_0 (s_axis_tvalid[0]),
+    .s_axis_tready_0 (s_axis_tready[0]),
+    .s_axis_tuser_0  (s_axis_tuser[0]),
+    .s_axis_tlast_0  (s_axis_tlast[0]),
+    .m_axis_tdata_0  (m_axis_tdata[0]),
+    .m_axis_tvalid_0 (m_axis_tvalid[0]),
+    .m_axis_tready_0 (m_axis_tready[0]),
+    .m_axis_tuser_0  (m_axis_tuser[0]),
+    .m_axis_tlast_0  (m_axis_tlast[0]),
+    .apb_psel_0      (apb_psel[0]),
+    .apb_penable_0   (apb_penable[0]),
+    .apb_pwrite_0    (apb_pwrite[0]),
+    .apb_paddr_0     (apb_paddr[0]),
+    .apb_pwdata_0    (apb_pwdata[0]),
+    .apb_pstrb_0     (apb_pstrb[0]),
+    .apb_prdata_0    (apb_prdata[0]),
+    .apb_pready_0    (apb_pready[0]),
+    .apb_pslverr_0   (apb_pslverr[0]),
+    .scan_en_0       (1'b0),
+    .test_mode_0     (1'b0),
+    .scan_in_0       (16'h0000),
+    .scan_out_0      (scan_out[0]),
+    .clk_1           (clk),
+    .rst_n_1         (rst_n),
+    .pclk_1          (pclk),
+    .presetn_1       (presetn),
+    .s_axis_tdata_1  (s_axis_tdata[1]),
+    .s_axis_tvalid_1 (s_axis_tvalid[1]),
+    .s_axis_tready_1 (s_axis_tready[1]),
+    .s_axis_tuser_1  (s_axis_tuser[1]),
+    .s_axis_tlast_1  (s_axis_tlast[1]),
+    .m_axis_tdata_1  (m_axis_tdata[1]),
+    .m_axis_tvalid_1 (m_axis_tvalid[1]),
+    .m_axis_tready_1 (m_axis_tready[1]),
+    .m_axis_tuser_1  (m_axis_tuser[1]),
+    .m_axis_tlast_1  (m_axis_tlast[1]),
+    .apb_psel_1      (apb_psel[1]),
+    .apb_penable_1   (apb_penable[1]),
+    .apb_pwrite_1    (apb_pwrite[1]),
+    .apb_paddr_1     (apb_paddr[1]),
+    .apb_pwdata_1    (apb_pwdata[1]),
+    .apb_pstrb_1     (apb_pstrb[1]),
+    .apb_prdata_1    (apb_prdata[1]),
+    .apb_pready_1    (apb_pready[1]),
+    .apb_pslverr_1   (apb_pslverr[1]),
+    .scan_en_1       (1'b0),
+    .test_mode_1     (1'b0),
+    .scan_in_1       (16'h0000),
+    .scan_out_1      (scan_out[1]),
+    .clk_2           (clk),
+    .rst_n_2         (rst_n),
+    .pclk_2          (pclk),
+    .presetn_2       (presetn),
+    .s_axis_tdata_2  (s_axis_tdata[2]),
+    .s_axis_tvalid_2 (s_axis_tvalid[2]),
+    .s_axis_tready_2 (s_axis_tready[2]),
+    .s_axis_tuser_2  (s_axis_tuser[2]),
+    .s_axis_tlast_2  (s_axis_tlast[2]),
+    .m_axis_tdata_2  (m_axis_tdata[2]),
+    .m_axis_tvalid_2 (m_axis_tvalid[2]),
+    .m_axis_tready_2 (m_axis_tready[2]),
+    .m_axis_tuser_2  (m_axis_tuser[2]),
+    .m_axis_tlast_2  (m_axis_tlast[2]),
+    .apb_psel_2      (apb_psel[2]),
+    .apb_penable_2   (apb_penable[2]),
+    .apb_pwrite_2    (apb_pwrite[2]),
+    .apb_paddr_2     (apb_paddr[2]),
+    .apb_pwdata_2    (apb_pwdata[2]),
+    .apb_pstrb_2     (apb_pstrb[2]),
+    .apb_prdata_2    (apb_prdata[2]),
+    .apb_pready_2    (apb_pready[2]),
+    .apb_pslverr_2   (apb_pslverr[2]),
+    .scan_en_2       (1'b0),
+    .test_mode_2     (1'b0),
+    .scan_in_2       (16'h0000),
+    .scan_out_2      (scan_out[2]),
+    .clk_3           (clk),
+    .rst_n_3         (rst_n),
+    .pclk_3          (pclk),
+    .presetn_3       (presetn),
+    .s_axis_tdata_3  (s_axis_tdata[3]),
+    .s_axis_tvalid_3 (s_axis_tvalid[3]),
+    .s_axis_tready_3 (s_axis_tready[3]),
+    .s_axis_tuser_3  (s_axis_tuser[3]),
+    .s_axis_tlast_3  (s_axis_tlast[3]),
+    .m_axis_tdata_3  (m_axis_tdata[3]),
+    .m_axis_tvalid_3 (m_axis_tvalid[3]),
+    .m_axis_tready_3 (m_axis_tready[3]),
+    .m_axis_tuser_3  (m_axis_tuser[3]),
+    .m_axis_tlast_3  (m_axis_tlast[3]),
+    .apb_psel_3      (apb_psel[3]),
+    .apb_penable_3   (apb_penable[3]),
+    .apb_pwrite_3    (apb_pwrite[3]),
+    .apb_paddr_3     (apb_paddr[3]),
+    .apb_pwdata_3    (apb_pwdata[3]),
+    .apb_pstrb_3     (apb_pstrb[3]),
+    .apb_prdata_3    (apb_prdata[3]),
+    .apb_pready_3    (apb_pready[3]),
+    .apb_pslverr_3   (apb_pslverr[3]),
+    .scan_en_3       (1'b0),
+    .test_mode_3     (1'b0),
+    .scan_in_3       (16'h0000),
+    .scan_out_3      (scan_out[3])
+  );
+
+  // one agent per copy, each with its own sink rate
+  for (genvar i = 0; i < 4; i++) begin : copy
+    ldc_array_agent agent (
+      .copy           (i),
+      .clk            (clk),
+      .pclk           (pclk),
+      .start          (start),
+      .seed           (32'(i + 1)),
+      .sink_ready_pct (100 - 20 * i),
+      .s_axis_tdata   (s_axis_tdata[i]),
+      .s_axis_tvalid  (s_axis_tvalid[i]),
+      .s_axis_tready  (s_axis_tready[i]),
+      .s_axis_tuser   (s_axis_tuser[i]),
+      .s_axis_tlast   (s_axis_tlast[i]),
+      .m_axis_tdata   (m_axis_tdata[i]),
+      .m_axis_tvalid  (m_axis_tvalid[i]),
+      .m_axis_tready  (m_axis_tready[i]),
+      .m_axis_tuser   (m_axis_tuser[i]),
+      .m_axis_tlast   (m_axis_tlast[i]),
+      .apb_psel       (apb_psel[i]),
+      .apb_penable    (apb_penable[i]),
+      .apb_pwrite     (apb_pwrite[i]),
+      .apb_paddr      (apb_paddr[i]),
+      .apb_pwdata     (apb_pwdata[i]),
+      .apb_pstrb      (apb_pstrb[i]),
+      .apb_prdata     (apb_prdata[i]),
+      .apb_pready     (apb_pready[i]),
+      .apb_pslverr    (apb_pslverr[i]),
+      .done           (done[i]),
+      .failures       (failures[i])
+    );
+  end
+
+  // timing bus through all four copies
+  always @(posedge clk) begin
+    if (tbus_edges >= 5 && tbus_out !== tbus_history[3]) begin
+      tbus_failures++;
+      $display("ERROR: tbus_out %08h, expected %08h from four cycles earlier", tbus_out, tbus_history[3]);
+    end
+    tbus_history[3] = tbus_history[2];
+    tbus_history[2] = tbus_history[1];
+    tbus_history[1] = tbus_history[0];
+    tbus_history[0] = tbus_in;
+    if (tbus_edges < 5) tbus_edges++;
+    tbus_in <= xorshift(tbus_random);
+  end
+
+  always @(negedge clk) begin
+    if (tbus_edges >= 5 && tbus_out !== tbus_history[3]) begin
+      tbus_failures++;
+      $display("ERROR: tbus_out %08h between edges, expected %08h", tbus_out, tbus_history[3]);
+    end
+  end
+
+  function automatic int unsigned xorshift(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  initial begin
+    int total;
+    string test_name;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "array";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name != "array") begin
+      $display("ERROR: unknown test %0s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test array, clk period %0.3f ns", period_ns);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #1.3;
+        forever #2.5 pclk = ~pclk;
+      end
+    join_none
+
+    // Apply the resets as a falling edge, so that the asynchronous clears act before the first clock edge.
+    #0.05;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+
+    // release the resets, then start all copies at once
+    repeat (4) @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    repeat (20) @(posedge pclk);
+    start = 1'b1;
+
+    wait (done[0] && done[1] && done[2] && done[3]);
+    total = tbus_failures;
+    for (int i = 0; i < 4; i++) total += failures[i];
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  end
+
+  initial begin
+    #500000;
+    $display("ERROR: watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
