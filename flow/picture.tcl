@@ -1,0 +1,10 @@
+# Layout picture
+
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $sram_lef
+read_def $::env(PICTURE_DEF)
+gui::set_display_controls "Instances/StdCells" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution 0.25 $::env(PICTURE_PNG)
