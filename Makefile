@@ -12,9 +12,9 @@ include tools/tools.mk
 
 RTL := $(shell grep -v '^ *$$' $(FILE_LIST) 2>/dev/null)
 SETTINGS := flow/settings.tcl flow/load.tcl constraints/ldc.sdc
-STAGES := floorplan scan_swap pdn global gpl place
+STAGES := floorplan scan_swap pdn global gpl place cts grt drt eco final
 
-.PHONY: all synth floorplan scan_swap pdn global gpl place ci-flow ci-equivalence check-floorplan picture clean FORCE
+.PHONY: all synth $(STAGES) check-clock signoff-timing ci-flow ci-equivalence check-floorplan picture clean FORCE
 all: place
 
 # Write a stage's input hash, and touch it only when the content changes
@@ -65,6 +65,36 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb,pdn))
 $(eval $(call layout_stage,global,$(BUILD)/pdn/$(TOP).odb,gpl))
 $(eval $(call layout_stage,gpl,$(BUILD)/global/$(TOP).odb $(BUILD)/synth/synchronizers.txt,scan_stitch))
 $(eval $(call layout_stage,place,$(BUILD)/gpl/$(TOP).odb,place))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(TOP).odb flow/load_corners.tcl,cts))
+$(eval $(call layout_stage,grt,$(BUILD)/cts/$(TOP).odb flow/load_corners.tcl,grt))
+$(eval $(call layout_stage,drt,$(BUILD)/grt/$(TOP).odb flow/load_corners.tcl,drt))
+$(eval $(call layout_stage,eco,$(BUILD)/drt/$(TOP).odb flow/load_corners.tcl,eco))
+$(eval $(call layout_stage,final,$(BUILD)/eco/$(TOP).odb flow/load_corners.tcl,final))
+
+# GDS merged from the kit's cell layouts, and a picture of the final layout
+LAYOUT_TECH := $(shell echo 'source flow/settings.tcl; puts $$layout_tech' | tclsh)
+LAYOUT_LEFS := $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lefs $$sram_lef"' | tclsh)
+CELL_GDS := $(shell echo 'source flow/settings.tcl; puts $$cell_gds' | tclsh)
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/$(TOP).def -rd gds_file=$@ \
+	    -rd tech=$(LAYOUT_TECH) -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(CELL_GDS)"
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl
+
+final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+
+# Timing checks of the sign-off on the final layout, each run in a folder of its own
+SIGNOFF_OUT ?= build/signoff/ldc_timing
+signoff-timing: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/ldc.toml --only slack,electrical,clocks -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# Clock tree figures at SS, against the limits in flow/settings.tcl
+CLOCK_STAGE ?= cts
+check-clock: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) $(call ROUTER,flow/clock_report.tcl)
 
 # Floorplan and scan targets on the stitched global placement
 check-floorplan: $(BUILD)/gpl/$(TOP).odb
@@ -75,6 +105,23 @@ ci-flow: check-floorplan
 ci-equivalence: $(BUILD)/gpl/$(TOP).odb
 	$(call EQUIVALENCE,$(FILE_LIST),$(BUILD)/synth/stages,$(BUILD)/gpl/$(TOP).v,$(BUILD)/eqcheck)
 
+# Continuous integration: model, benches, flow through global placement, equivalence, early sign-off
+SIGNOFF_OUT := build/signoff
+
+ci: ci-model ci-bench ci-flow ci-equivalence ci-early
+	@echo "ci: every stage passed"
+
+ci-model:
+	python3 -m pytest -q model
+	python3 model/gen_cases.py --check
+
+ci-bench:
+	signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_bench
+	signoff run signoff/ldc_array.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_array_bench
+
+ci-early: $(BUILD)/gpl/$(TOP).odb
+	signoff run signoff/ldc.toml --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_early
+
 # Picture of the placed layout
 picture: $(BUILD)/place/$(TOP).odb
 	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/$(TOP).png QT_QPA_PLATFORM=offscreen \
@@ -82,3 +129,22 @@ picture: $(BUILD)/place/$(TOP).odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Array of four copies
+ARRAY := ldc_array
+ARRAY_BUILD := build/$(ARRAY)
+ARRAY_RTL := rtl/ldc_pkg.sv rtl/ldc.sv rtl/ldc_array.sv
+
+.PHONY: array-netlist array-early
+
+# Write the array netlist with the block as a black box
+$(ARRAY_BUILD)/synth/$(ARRAY).v: $(ARRAY_RTL) tools/tools.mk
+	@mkdir -p $(@D)
+	$(call BLACKBOX_NETLIST,$(ARRAY),$(TOP),$(ARRAY_RTL),$@) 2>&1 | tee $(@D)/synth.log
+	@echo "array-netlist: $$(grep -c '^  $(TOP) ' $@) copies of $(TOP) in $@"
+
+array-netlist: $(ARRAY_BUILD)/synth/$(ARRAY).v
+
+# Check the array's constraints on the netlist, before any layout
+array-early: $(ARRAY_BUILD)/synth/$(ARRAY).v
+	signoff run signoff/$(ARRAY).toml --early $< -j $(THREADS) --out build/signoff/ci_array_early
