@@ -148,8 +148,10 @@ module ldc_out
   // completes on the edge where rst_n takes effect.
   assign m_axis_tvalid = out_valid & rst_n;
   assign m_axis_tdata = {2'b00, out_entry[29:0]};
-  assign m_axis_tuser = out_entry[32];
-  assign m_axis_tlast = out_entry[30];
+  // Qualify the markers with the valid, because the entry register has no reset and the markers
+  // must not be unknown after reset.
+  assign m_axis_tuser = out_entry[32] & out_valid;
+  assign m_axis_tlast = out_entry[30] & out_valid;
 
   // count frames
   always_ff @(posedge clk) begin
