@@ -66,7 +66,8 @@
       "+test=clamp",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=tbus"
+      "+test=tbus",
+      "+test=lateral"
     ],
     "timescale": "1ns/1ps"
   },

@@ -218,13 +218,15 @@ def case_backtoback():
 def case_midframe():
     # A clearing commit can be taken before the output of the two frames
     # ahead of it has finished, so two clean frames follow every frame that
-    # sets an error bit.
+    # sets an error bit. The commit of frame 6 leaves CLEAR_ERRORS at 0, so
+    # the short row of frame 3 must still show in ERROR after it.
     base = lens(48, 24, 52, 28, k1=(16000, 12000, 8000), k2=(-6000, -4000, -2000))
     base.clear_errors = 1
     configs = [base, None, None]
     for index, k1 in enumerate((15000, 14000, 13000)):
         cfg = base.copy()
         cfg.k1 = [k1, 12000, 8000 + 1000 * index]
+        cfg.clear_errors = int(index != 1)
         program_stationary(cfg)
         configs += [cfg, None, None]
     frames = staged(configs[:10]) + [Frame([])]
@@ -268,7 +270,7 @@ def case_identity():
 
 
 def case_reset():
-    # Both frames are written in full, so a run that starts again after a
+    # The first two frames are written in full, so a run that starts again after a
     # reset of the register file needs no earlier state.
     first = lens(48, 20, 52, 24, k1=(16000, 12000, 8000), k2=(-6000, -4000, -2000))
     first.clear_errors = 1
@@ -276,7 +278,19 @@ def case_reset():
     second.clear_errors = 0
     second.k1 = [9000, 11000, 13000]
     second.center_y = [11, 12, 13]
-    return [Frame(model.config_writes(first)), Frame(model.config_writes(second))]
+    # The third frame keeps the second configuration, which shows whether a
+    # commit withdrawn by presetn was taken all the same.
+    return [Frame(model.config_writes(first)), Frame(model.config_writes(second)), Frame([])]
+
+
+def case_lateral():
+    # The colors sit 12 source pixels apart on the same rows, so reads of two
+    # colors often wait for one bank together and the grant order is used.
+    cfg = lens(96, 16, 136, 24, k1=(2000,) * 3, rsq_shift=4)
+    cfg.center_x = [cfg.src_w // 2 - 12, cfg.src_w // 2, cfg.src_w // 2 + 12]
+    settle_rows(cfg)
+    cfg.clear_errors = 1
+    return staged([cfg])
 
 
 def case_array():
@@ -296,6 +310,7 @@ CASE_BUILDERS = {
     "reset": case_reset,
     "array": case_array,
     "clamp": case_clamp,
+    "lateral": case_lateral,
 }
 
 

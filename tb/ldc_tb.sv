@@ -138,6 +138,7 @@ module ldc_tb;
   bit checks_on = 1'b0;
   bit pass_abort = 1'b0;
   bit replay_config = 1'b0;
+  bit commit_carried = 1'b0;
   bit apb_busy = 1'b0;
   int apb_allowed_waits = 0;
   longint config_cycle = 0;
@@ -779,6 +780,13 @@ module ldc_tb;
     for (int f = 0; f < case_frames && !pass_abort; f++) begin
       needs_config = write_count[f] > 0 || (f == 0 && commit_only_first) || replay_config;
 
+      // A commit carried across a reset of clk is taken by this frame instead of a new one.
+      if (f == 0 && commit_carried) begin
+        needs_config = 1'b0;
+        commit_carried = 1'b0;
+        config_cycle = cycle;
+      end
+
       // configure and commit
       if (f == 0 || !back_to_back) begin
         if (needs_config) begin
@@ -900,6 +908,36 @@ module ldc_tb;
     while (apb_busy) @(posedge pclk);
   endtask
 
+  // rst_n while a commit waits for its frame start
+  task automatic pending_commit_reset();
+    logic [31:0] status;
+
+    // commit frame 0 with no frame start to take it
+    wait_commit_idle();
+    check_staging(0);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_expect(ADDR_STATUS, 32'h1, 32'h1);
+
+    // pulse rst_n and keep reading STATUS
+    clk_drive_point();
+    rst_n = 1'b0;
+    $display("rst_n asserted with a commit pending");
+    frames_completed = 0;
+    for (int i = 0; i < 8; i++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[0]) fail($sformatf("COMMIT_PENDING fell during rst_n (read %0d)", i));
+    end
+    clk_drive_point();
+    rst_n = 1'b1;
+
+    // The acknowledge path needs about 16 pclk cycles, so 40 cycles show a commit that was taken or dropped.
+    repeat (40) @(posedge pclk);
+    apb_read(ADDR_STATUS, status);
+    if (!status[0]) fail("COMMIT_PENDING fell after rst_n with no frame start");
+    reset_monitor();
+    commit_carried = 1'b1;
+  endtask
+
   task automatic clk_reset_test();
     for (int attempt = 0; attempt < 3; attempt++) begin
       fork
@@ -909,14 +947,28 @@ module ldc_tb;
       // Frame starts offered after a release make the writer report stream errors that the case does not model.
       error_check_mask = ERROR_MAP_BITS;
     end
-    run_case_pass(1'b1);
+
+    // The configuration slots return to ENABLE = 0, so any output of this pass comes from the carried commit.
+    pending_commit_reset();
+    run_case_pass(1'b0);
   endtask
 
   // presetn alone in mid-traffic
   task automatic apb_reset_event();
     logic [31:0] value;
+    bit withdraw;
 
-    while (pass_beats < 2 * out_w[next_output_frame(0)]) @(posedge clk);
+    // With a later frame that has no writes, queue a commit in the second frame for presetn to withdraw.
+    withdraw = case_frames > 2 && write_count[2] == 0;
+    if (withdraw) begin
+      while (!first_accepted[1]) @(posedge clk);
+      wait_commit_idle();
+      apb_write(ADDR_COMMIT, 32'h1);
+      apb_expect(ADDR_STATUS, 32'h1, 32'h1);
+      $display("commit pending in frame 1, %0d pixels into pass %0d", pass_beats, pass_number);
+    end else begin
+      while (pass_beats < 2 * out_w[next_output_frame(0)]) @(posedge clk);
+    end
     while (apb_busy) @(posedge pclk);
     apb_busy = 1'b1;
 
@@ -949,7 +1001,9 @@ module ldc_tb;
     if ((value & 32'h0FFF_07FF) != 0) fail($sformatf("OUT_SIZE %08h after presetn", value));
     check_staging(-1);
     apb_expect(ADDR_STATUS, 32'h1, 32'h0);
-    replay_config = 1'b1;
+
+    // Frame 2 keeps the configuration of frame 1, and a commit taken after all would disable it.
+    replay_config = !withdraw;
   endtask
 
   task automatic apb_reset_test();
@@ -1031,6 +1085,7 @@ module ldc_tb;
         case_name = "reset";
         random_tbus = 1'b1;
       end
+      "lateral": ;
       default: begin
         fail($sformatf("unknown test %0s", test_name));
         finish_run();

@@ -25,6 +25,7 @@ ldc_runs=(
   "+test=reset_clk"
   "+test=reset_apb"
   "+test=tbus"
+  "+test=lateral"
 )
 
 passed=0

@@ -24,6 +24,9 @@ module sram_tb;
   logic [255:0] reference [256];
   int failures = 0;
   int reads = 0;
+  int idle_checks = 0;
+  logic unknown_probe = 1'bx;
+  bit four_state;
   int unsigned random_state = 32'h2545_F491;
 
   function automatic int unsigned xorshift();
@@ -76,6 +79,16 @@ module sram_tb;
     end
   endfunction
 
+  // Read data must go unknown after an idle cycle or a write, so that the line buffer cannot rely on held data.
+  // A two-state simulator turns the unknown value into some other value, so there the data need only change.
+  task automatic check_not_held(input logic [7:0] where, input string after);
+    idle_checks++;
+    if (four_state ? !$isunknown(read_data) : read_data === reference[where]) begin
+      failures++;
+      $display("ERROR: read data of %02h still %064h after %0s", where, read_data, after);
+    end
+  endtask
+
   // reads on consecutive edges
   task automatic read_burst(input logic [7:0] first, input int length);
     drive_point();
@@ -125,8 +138,29 @@ module sram_tb;
     end
     read_burst(8'h00, 256);
 
-    $display("%0d reads checked", reads);
-    if (failures == 0 && reads > 0) $display("BENCH PASS");
+    // read data after an idle cycle and after a write
+    $display("read data after idle cycles and writes");
+    four_state = unknown_probe === 1'bx;
+    for (int i = 0; i < 16; i++) begin
+      where = 8'(xorshift());
+      read_word(where);
+      drive_point();
+      check_not_held(where, "an idle cycle");
+      read_word(where);
+      ce = 1'b1;
+      we = 1'b1;
+      address = where ^ 8'h01;
+      write_data = random_word();
+      drive_point();
+      ce = 1'b0;
+      we = 1'b0;
+      reference[where ^ 8'h01] = write_data;
+      check_not_held(where, "a write");
+    end
+
+    $display("%0d reads and %0d idle outputs checked (%0s)", reads, idle_checks,
+             four_state ? "four-state" : "two-state");
+    if (failures == 0 && reads > 0 && idle_checks > 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", failures);
     $finish;
   end
