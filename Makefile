@@ -108,12 +108,22 @@ ci-equivalence: $(BUILD)/gpl/$(TOP).odb
 # Continuous integration: model, benches, flow through global placement, equivalence, early sign-off
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-bench ci-flow ci-equivalence ci-early
+ci: ci-model ci-sim ci-bench ci-flow ci-equivalence ci-early
 	@echo "ci: every stage passed"
 
 ci-model:
 	python3 -m pytest -q model
 	python3 model/gen_cases.py --check
+
+# Four-state reset check, and the SRAM wrapper against the macro model
+ci-sim:
+	$(call SIMULATE,tests/xcheck.f,xcheck_tb) 2>&1 | tee build/xcheck.log
+	grep -qx 'BENCH PASS' build/xcheck.log
+	mkdir -p build/sram_tb
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module sram_tb \
+	    -Mdir build/sram_tb rtl/ldc_sram.sv tb/models/fakeram7_256x256.sv tests/sram_tb.sv > build/sram_tb/build.log 2>&1
+	build/sram_tb/Vsram_tb | tee build/sram_tb/run.log
+	grep -qx 'BENCH PASS' build/sram_tb/run.log
 
 ci-bench:
 	signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_bench
