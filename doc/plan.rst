@@ -467,3 +467,116 @@ ready.
    * - ``shared_pixels_per_cycle``
      - the three colors share words
      - at least 0.99
+
+
+Clocks and timing budget
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the register file's APB side
+   * - ``pclk``
+     - ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB slave and staging registers
+
+Timing holds at SS (0.63 V, 100 C) with 5% on-chip variation, early and late,
+on cells and nets, and 10% on the SRAM, whose view is typical only. Hold is also
+met at FF. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes.
+
+A ``clk`` stage has about 800 to 840 ps for logic: the period less the
+uncertainty, a scan flop's clock-to-output and setup, and the derate. The SRAM's
+218 ps access is timed as about 240 ps, followed by about 60 um of channel wire
+to its read register, so the read data are registered in the channel before
+they cross to the centre. Every 16-bit product takes two stages, a registered
+carry-save pair and then the carry-propagate add with its addend, because one
+product and a 32-bit add in one stage misses the period in LVT. The scheduler's
+grant is a one-cycle loop by design: the tag compares are made a cycle ahead,
+so the loop holds only the per-bank oldest-first pick, the write arbitration
+and the list update.
+
+Port budgets count from the mean clock arrival at the registers. A pair of
+abutted copies spends 550 + 550 ps of the period on the timing bus outside each
+block, which leaves 100 ps for the difference between the copies' clocks. The
+clock tree's insertion delay is at most 350 ps and its skew at most 80 ps at
+SS, counting the SRAM clock pins, so that the copies match.
+
+The two clocks meet only in the register file. The commit and status
+requests and acknowledges cross through two-stage synchronizers, and the
+staging words and the status copy are held stable while their qualifier is
+high. Each crossing is bounded by a 1.0 ns maximum delay with no hold check.
+Both resets are asserted asynchronously and bounded by the same 1.0 ns to the
+registers.
+
+
+Floorplan
+---------
+
+The outline is fixed from the first synthesis. The standard cells take
+8,941 um2 and the eight SRAMs 22,344 um2 (8 x 33.25 x 84 um), so a
+utilization of 54% at the first placement needs a core of about 57,900 um2.
+At an aspect ratio of 3:2 that is about 295 x 197 um, and the core height must
+be at least 2 x 84 + 20 um so that the eastern SRAM column clears the
+keep-out. Snapped to the rows and sites, the core is 301.5 x 201.2 um and the
+die 305.8 x 205.5 um.
+
+::
+
+   north: s_axis_*  clk rst_n pclk presetn scan_* test_mode  apb_*       [20 x 20 keep-out]
+   +--------+------+--------+-----------------------------+--------+------+--------+
+   | bank 1 |  W   | bank 3 | register file, writer       | bank 5 |  E   | bank 7 |
+   |  (MY)  | chan |  (R0)  | coordinate generator        |  (MY)  | chan |  (R0)  |
+   +--------+      +--------+ evaluators, scheduler       +--------+      +--------+
+   | bank 0 |      | bank 2 | selection, interpolators    | bank 4 |      | bank 6 |
+   |  (MY)  |      |  (R0)  | output stage                |  (MY)  |      |  (R0)  |
+   +--------+------+--------+-----------------------------+--------+------+--------+
+   west: tbus_in (M6, mid-height)      south: m_axis_*       east: tbus_out (same offsets)
+
+The SRAMs stand in four columns of two, flush with the south edge. Their pins,
+all on one long edge on M4, face a 20 um channel shared by a pair of columns.
+Each channel holds its four banks' command and read data registers, so the
+first level of the selection sits beside the macros, and 480 read bits per
+side, with the write data and commands, cross the SRAM column to the centre on
+M6. M6 is the only east-west layer free over the macros: M4 is obstructed
+there, and M5 and M7 run north-south. It has about 2,600 tracks over the
+168 um column against about 775 wires a side.
+
+A 20 x 20 um keep-out in the northeast corner holds the process monitor. The
+timing-bus pins sit on M6 at identical offsets on the west and east edges, the
+source stream, clocks, resets, test ports and the register port on the north
+edge, and the output stream on the south edge. Signals route on M1 to M7.
+
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, sparse M5, M6 and M7 straps (M5 also across
+each SRAM's M4 supply rows), and M8 and M9 straps over the whole block. The M8
+straps run edge to edge, so abutted copies join their rails, and the chip feeds
+the grid from its bump points on M9. The static drop limit of 3% per rail is
+shared between the levels: 2.5% within ``ldc`` and 0.5% within ``ldc_array``.
+The analysis takes 3 mW for each SRAM, whose view carries no power.
+
+
+Test
+----
+
+Every functional flip-flop takes its reset synchronously, so each one becomes
+a mux-D scan flop (ASAP7 has no scan flop with an asynchronous clear). Only the
+four stages of the two reset synchronizers stay out of the chains. Scan uses 16
+chains, 14 on ``clk`` and 2 on ``pclk``, stitched by location after the first
+global placement. No chain mixes clocks or ends on a synchronizer's first
+stage. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
+10 ns, and ``test_mode`` bypasses the reset synchronizers. Clock gates take
+``scan_en`` as their test enable.
