@@ -129,7 +129,7 @@ ci-bench:
 	signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_bench
 	signoff run signoff/ldc_array.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_array_bench
 
-ci-early: $(BUILD)/gpl/$(TOP).odb
+ci-early: $(BUILD)/gpl/$(TOP).odb array-early
 	signoff run signoff/ldc.toml --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_early
 
 # Picture of the placed layout
@@ -158,3 +158,50 @@ array-netlist: $(ARRAY_BUILD)/synth/$(ARRAY).v
 # Check the array's constraints on the netlist, before any layout
 array-early: $(ARRAY_BUILD)/synth/$(ARRAY).v
 	signoff run signoff/$(ARRAY).toml --early $< -j $(THREADS) --out build/signoff/ci_array_early
+
+# Block views from the final layout, one corner a session
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)
+
+.PHONY: views compare-views array array-flat
+
+views/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl
+	@mkdir -p $(HANDOFF)
+	VIEWS_CORNER=none $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_lef.log
+
+views/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraints/ldc_views.sdc
+	@mkdir -p $(HANDOFF)
+	VIEWS_CORNER=$$(echo $* | tr a-z A-Z) $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_$*.log
+	$(call CHECK_SDC_LOG,$(HANDOFF)/views_$*.log)
+
+views: views/$(TOP).lef $(VIEW_LIBS)
+
+# Compare every view with the block's own timing at its corner
+compare-views: views
+	python3 flow/compare_views.py --views views --handoff $(HANDOFF) --work $(HANDOFF)/compare --jobs $(THREADS)
+
+# Array layout from the block's abstract and GDS
+ARRAY_TECH_LEF := $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
+
+$(ARRAY_BUILD)/final/$(ARRAY).odb: $(ARRAY_BUILD)/synth/$(ARRAY).v views/$(TOP).lef flow/array.tcl
+	@mkdir -p $(@D)
+	ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/array.tcl) 2>&1 | tee $(@D)/array.log
+
+$(ARRAY_BUILD)/final/$(ARRAY).gds: $(ARRAY_BUILD)/final/$(ARRAY).odb $(BUILD)/final/$(TOP).gds
+	klayout -zz -r flow/gds.py -rd def_file=$(ARRAY_BUILD)/final/$(ARRAY).def -rd gds_file=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(ARRAY_TECH_LEF) $(abspath views/$(TOP).lef)" \
+	    -rd cells="$(abspath $(BUILD)/final/$(TOP).gds)"
+
+array: $(ARRAY_BUILD)/final/$(ARRAY).gds
+
+# Flat timing of the timing bus between copies against the array's Liberty timing
+FLAT_WORK := $(ARRAY_BUILD)/flat
+
+array-flat: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LIBS)
+	rm -rf $(FLAT_WORK)
+	mkdir -p $(FLAT_WORK)
+	for side in flat views; do for corner in SS FF; do \
+	    FLAT_SIDE=$$side FLAT_CORNER=$$corner FLAT_WORK=$(FLAT_WORK) FLAT_HANDOFF=$(HANDOFF) ARRAY_BUILD=$(ARRAY_BUILD) \
+	    $(call ROUTER,flow/flat_timing.tcl) 2>&1 | tee $(FLAT_WORK)/$${side}_$$corner.log; done; done
+	FLAT_SIDE=compare FLAT_WORK=$(FLAT_WORK) tclsh flow/flat_timing.tcl

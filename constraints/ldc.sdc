@@ -1,7 +1,7 @@
 # Paragonite-LDC timing constraints
 
-# Test mode only bypasses the reset synchronizers and is static while the clocks run, so the layout times the
-# functional reset path here. The shift mode constraints time the bypass.
+# Test mode only holds the domains out of reset and is static while the clocks run, so the layout times the
+# functional reset path here. The shift mode constraints time the test mode.
 set_case_analysis 0 [get_ports test_mode]
 
 # Clocks

@@ -1,6 +1,6 @@
 # Scan shift mode
 
-# The tester shifts with the scan enable high and the reset synchronizers bypassed.
+# The tester shifts with the scan enable high and both domains held out of reset by test mode.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -50,8 +50,8 @@ set_output_delay {*}$outside_pclk -max 4000 $pclk_out
 set_output_delay {*}$outside_pclk -min 0 $pclk_out
 
 # Resets
-# With the synchronizers bypassed, each reset port reaches its registers directly and stays asynchronous to the
-# tester clocks, so its delay to the registers is bounded (1000 ps) and hold is not checked.
+# Each reset port still reaches the clears of its synchronizer and stays asynchronous to the tester clocks, so its
+# delay to the registers is bounded (1000 ps) and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

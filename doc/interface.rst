@@ -113,7 +113,8 @@ mean clock arrival at the block's registers.
      - 
      - north
      - 4.0 ns (shift)
-     - 0 in functional mode; 1 during scan shift
+     - 0 in functional mode. 1 during scan shift, where ``test_mode`` holds
+       both domains out of reset
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - ``clk``, ``pclk``

@@ -578,5 +578,5 @@ four stages of the two reset synchronizers stay out of the chains. Scan uses 16
 chains, 14 on ``clk`` and 2 on ``pclk``, stitched by location after the first
 global placement. No chain mixes clocks or ends on a synchronizer's first
 stage. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
-10 ns, and ``test_mode`` bypasses the reset synchronizers. Clock gates take
+10 ns, and ``test_mode`` holds both domains out of reset. Clock gates take
 ``scan_en`` as their test enable.

@@ -21,7 +21,8 @@ module ldc_reset_sync (
     end
   end
 
-  // bypass in test mode so the tester controls the reset directly
-  assign rst_n = test_mode ? arst_n : sync;
+  // Hold the domain out of reset in test mode, so scan shift and capture never see the reset. An OR
+  // keeps the raw reset off every path but the clear pins of the two stages.
+  assign rst_n = sync | test_mode;
 
 endmodule

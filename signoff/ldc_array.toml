@@ -24,3 +24,16 @@ name = "ldc"
 lef = "views/ldc.lef"
 gds = "build/ldc/final/ldc.gds"
 lib = { slow = "views/ldc_ss.lib", typical = "views/ldc_tt.lib", fast = "views/ldc_ff.lib" }
+
+# The array holds no standard cell, so the kit's LVT buffer that drives its ports is loaded by name.
+[[corner]]
+name = "SS"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "TT"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "FF"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
