@@ -88,7 +88,7 @@ foreach component $components {
     if {![regexp {u_bank(\d+)} $name -> bank]} { fail "SRAM $name has no bank index"; continue }
     set column [expr {$bank / 2}]
     set want_orient [expr {$column % 2 == 0 ? "FN" : "N"}]
-    set want_y [expr {$core_y0 + ($bank % 2) * [lindex $sram_size 1]}]
+    set want_y [expr {$core_y0 + ($bank % 2) * ([lindex $sram_size 1] + $sram_stack_gap)}]
     set want_x [lindex $expected_x $column]
     if {$orient ne $want_orient || abs($y - $want_y) > 0.001 || abs($x - $want_x) > 0.06} {
         fail "bank $bank at ($x, $y) $orient, expected ($want_x, $want_y) $want_orient"

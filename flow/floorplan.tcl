@@ -91,7 +91,7 @@ foreach entry $banks {
     # Pins are on the macro's west edge, so the columns west of each channel are mirrored to face it.
     set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
     set x [expr {round([lindex $column_x $column] * $dbu) / double($dbu)}]
-    set y [expr {$core_y0 + ($bank % 2) * $sram_height}]
+    set y [expr {$core_y0 + ($bank % 2) * ($sram_height + $sram_stack_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "floorplan: bank %d at (%.3f, %.3f) %s" $bank $x $y $orient]

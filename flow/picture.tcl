@@ -7,4 +7,5 @@ read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Instances/StdCells" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(PICTURE_PNG)

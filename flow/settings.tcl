@@ -40,6 +40,9 @@ set core_margin 2.16
 # Rows beside a macro shorter than this get no tap, so the halo either leaves at least this much or all of it.
 set min_row_beside_macro 14.0
 set sram_halo 1.0
+# The upper SRAM of a column stands two M4 pitches above the lower one, because the macros' M4 obstructions are
+# wide metal, which needs 72 nm of spacing, and the pins must stay on the M4 tracks.
+set sram_stack_gap 0.096
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layer_tbus M6
@@ -77,3 +80,46 @@ set place_density 0.62
 set dont_use_layout {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*}
 set setup_margin 0.0
 set hold_margin 0.0
+
+# Fast corner libraries, in the same order as the slow ones. The SRAM has only its typical view.
+set fast_libs {}
+foreach flavour {LVT SLVT} {
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/$sram_master.lib
+
+# Clock tree
+# SLVT buffers keep the insertion delay under the limit with the SRAM pins included (LVT reached 363 ps).
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_wire_layer M5
+# The tree is built to a tighter skew than the limit, because the SRAM clock pins join it afterwards.
+set clock_max_skew 50
+set clock_insertion_limit 350
+set clock_skew_limit 80
+set sram_clock_pin clk
+# Distance from an SRAM clock pin into the channel for its own clock buffer
+set sram_clock_offset 3.0
+set cts_hold_margin 10
+
+# Global route
+set grt_adjustment 0.3
+set grt_adjustment_m2 0.5
+# Routing took 9 ps of hold from the global route's estimate, so the repair there keeps more in hand.
+set grt_hold_margin 15
+set clock_min_layer M4
+
+# Detailed route
+set drt_threads 8
+
+# Finishing
+# Fill goes in after routing, so it holds no decap cells, whose M1 can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layout_tech $platform/KLayout/asap7.lyt
+set rcx_rules $platform/rcx_patterns.rules

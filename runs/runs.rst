@@ -22,3 +22,39 @@ Runs
      - not routed
      - not routed
      - 33,116 with SRAMs
+   * - 002-cts-sram-clock
+     - e028a4b with the clock tree stage
+     - clock tree
+     - +6.0 (SS, propagated)
+     - 0
+     - +8.2 (FF)
+     - not routed
+     - not routed
+     - 34,206 with SRAMs
+   * - 003-sram-pin-access
+     - e028a4b with the routing stages, 96 nm SRAM gap
+     - final, GDS
+     - +34.7 (SS, routed)
+     - 0
+     - +1.3 (FF)
+     - none (49 edges over the derated capacity)
+     - 0
+     - 34,362 with SRAMs
+   * - 004-port-buffers
+     - e028a4b with port buffers, 15 ps hold margin at global route
+     - final, GDS
+     - +24.2 (SS, routed)
+     - 0
+     - +7.5 (FF)
+     - none (60 edges over the derated capacity)
+     - 0
+     - 34,472 with SRAMs
+   * - 005-first-signoff
+     - e028a4b with run 004's layout (before 5686fae)
+     - sign-off: fails ir, structure, crossings, record
+     - +30.2 (SS, sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - none
+     - 0 (router and drc)
+     - 11,946 cells, 56.8% utilization
