@@ -159,23 +159,29 @@ array-netlist: $(ARRAY_BUILD)/synth/$(ARRAY).v
 array-early: $(ARRAY_BUILD)/synth/$(ARRAY).v
 	signoff run signoff/$(ARRAY).toml --early $< -j $(THREADS) --out build/signoff/ci_array_early
 
-# Block views from the final layout, one corner a session
+# Block views from the final layout, one corner a session, built under the build folder and copied to views/
 HANDOFF := $(BUILD)/handoff
+VIEW_BUILD := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
+VIEW_FILES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)
 
 .PHONY: views compare-views array array-flat
 
-views/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl
-	@mkdir -p $(HANDOFF)
-	VIEWS_CORNER=none $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_lef.log
+$(VIEW_BUILD)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl
+	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
+	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=none $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_lef.log
 
-views/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraints/ldc_views.sdc
-	@mkdir -p $(HANDOFF)
-	VIEWS_CORNER=$$(echo $* | tr a-z A-Z) $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_$*.log
+$(VIEW_BUILD)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraints/ldc_views.sdc
+	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
+	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=$$(echo $* | tr a-z A-Z) $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_$*.log
 	$(call CHECK_SDC_LOG,$(HANDOFF)/views_$*.log)
 
-views: views/$(TOP).lef $(VIEW_LIBS)
+views/%: $(VIEW_BUILD)/%
+	@mkdir -p views
+	cp $< $@
+
+views: $(addprefix views/,$(VIEW_FILES))
 
 # Compare every view with the block's own timing at its corner
 compare-views: views
