@@ -132,6 +132,10 @@ ci-bench:
 ci-early: $(BUILD)/gpl/$(TOP).odb array-early
 	signoff run signoff/ldc.toml --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_early
 
+# SLVT share of the final netlist
+check-slvt: $(BUILD)/final/$(TOP).odb
+	python3 flow/check_slvt.py $(BUILD)/final/$(TOP).v
+
 # Picture of the placed layout
 picture: $(BUILD)/place/$(TOP).odb
 	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/$(TOP).png QT_QPA_PLATFORM=offscreen \

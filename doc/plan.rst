@@ -566,7 +566,22 @@ each SRAM's M4 supply rows), and M8 and M9 straps over the whole block. The M8
 straps run edge to edge, so abutted copies join their rails, and the chip feeds
 the grid from its bump points on M9. The static drop limit of 3% per rail is
 shared between the levels: 2.5% within ``ldc`` and 0.5% within ``ldc_array``.
-The analysis takes 3 mW for each SRAM, whose view carries no power.
+The analysis takes 3 mW for each SRAM. The SRAM's own view gives about
+2.85 mW at the worst-case workload, and the sign-off configuration adds
+0.15 mW to each instance (``macro_mw``). The analysis feeds the grid from
+bumps on every M9 strap, 40 um apart along it and staggered between VDD and
+VSS straps, each modelled as three points 6 um apart under its pad.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5686fae, after the first whole sign-off run
+called for its last change (the reset synchronizer's test-mode gate). The
+outline is frozen with it: the die is 305.91 x 205.47 um and the core
+301.59 x 201.15 um, at 54.7% utilization at the first placement (52,646
+cells at synthesis). A later
+change of the RTL needs a reason from a report, a review or a failing test.
 
 
 Test

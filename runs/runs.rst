@@ -58,3 +58,21 @@ Runs
      - none
      - 0 (router and drc)
      - 11,946 cells, 56.8% utilization
+   * - 006-ir-sources
+     - ba9277f settings on run 004's layout
+     - power and drop checks only (drop 3.28% VDD, 2.55% VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 34,472 with SRAMs
+   * - 007-second-signoff
+     - 5686fae RTL, ba9277f settings
+     - final, GDS, whole sign-off (fails static drop only)
+     - +37.5 (SS, sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - none
+     - 0 (router and drc)
+     - 12,012 cells and 22,344 SRAM, 56.9% utilization

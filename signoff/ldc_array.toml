@@ -1,6 +1,8 @@
 # Paragonite-LDC four-copy array: implementation settings
 include = "signoff/ldc_array.limits.toml"
 design = "designs/ldc_array.json"
+# Four copies of a block of about 50,000 cells; the array adds none of its own.
+cells = 200000
 
 [files]
 synth = "build/ldc_array/synth/ldc_array.v"
@@ -37,3 +39,21 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm
 [[corner]]
 name = "FF"
 extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
+
+# Clock-domain crossings at the array
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_*", "presetn_*"]
+modes = ["func"]
+reason = "each copy's reset pins, asserted asynchronously and released through the copy's own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_*", "presetn_*"]
+modes = ["shift"]
+reason = "in shift mode each reset pin reaches only its copy's synchronizer clears, whose output test mode holds inactive"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ldc*.m_axis_tdata"]
+reason = "bits 31:30 of each copy's output pixel word are tied to 0 inside the copy, so the view gives them no clock"
