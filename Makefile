@@ -14,7 +14,7 @@ RTL := $(shell grep -v '^ *$$' $(FILE_LIST) 2>/dev/null)
 SETTINGS := flow/settings.tcl flow/load.tcl constraints/ldc.sdc
 STAGES := floorplan scan_swap pdn global gpl place cts grt drt eco final
 
-.PHONY: all synth $(STAGES) check-clock signoff-timing ci-flow ci-equivalence check-floorplan picture clean FORCE
+.PHONY: all synth $(STAGES) check-clock signoff-timing ci-flow ci-equivalence check-floorplan check-scan check-slvt picture clean FORCE
 all: place
 
 # Write a stage's input hash, and touch it only when the content changes
@@ -131,6 +131,28 @@ ci-bench:
 
 ci-early: $(BUILD)/gpl/$(TOP).odb array-early
 	signoff run signoff/ldc.toml --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_early
+
+# Scan shift of the final netlist through every chain. The kit's cell models name the RVT cells only, so a
+# run-time copy under the build folder gives them the LVT and SLVT names (primitives once).
+SCAN_SIM := $(BUILD)/scan_sim
+CELL_MODELS := $(PLATFORM)/verilog/stdcell
+
+check-scan: $(BUILD)/final/$(TOP).odb
+	rm -rf $(SCAN_SIM)
+	mkdir -p $(SCAN_SIM)
+	for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
+	    name=$$(basename $$model); \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_SIM)/L_$$name; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model | awk '/^primitive/{skip=1} !skip{print} /^endprimitive/{skip=0}' > $(SCAN_SIM)/SL_$$name; \
+	done
+	grep -v -E '^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9_]*_ASAP7_75t_(L|SL) .*\(\);\s*$$' $(BUILD)/final/$(TOP).v > $(SCAN_SIM)/$(TOP).v
+	awk 'NR > 1 {print $$1, $$3}' $(BUILD)/gpl/scan_chains.rpt > $(SCAN_SIM)/chains.txt
+	ls $(SCAN_SIM)/L_*.v $(SCAN_SIM)/SL_*.v > $(SCAN_SIM)/files.f
+	echo tb/models/fakeram7_256x256.sv >> $(SCAN_SIM)/files.f
+	echo $(SCAN_SIM)/$(TOP).v >> $(SCAN_SIM)/files.f
+	echo tests/scan_tb.sv >> $(SCAN_SIM)/files.f
+	$(call SIMULATE_NETLIST,$(SCAN_SIM)/files.f,scan_tb,+chains=$(SCAN_SIM)/chains.txt) 2>&1 | tee $(SCAN_SIM)/scan.log
+	grep -qx 'BENCH PASS' $(SCAN_SIM)/scan.log
 
 # SLVT share of the final netlist
 check-slvt: $(BUILD)/final/$(TOP).odb
