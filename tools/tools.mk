@@ -23,3 +23,6 @@ BLACKBOX_NETLIST = $(GATESYN) --top $(1) --blackbox $(2) --threads $(THREADS) $(
 
 # Four-state simulation: file list, top
 SIMULATE = poppy sim -f $(1) --top $(2)
+
+# Four-state simulation of a gate netlist with the cells' functions only: file list, top, plusargs
+SIMULATE_NETLIST = poppy sim -f $(1) --top $(2) -nospecify $(3)
