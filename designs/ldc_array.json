@@ -117,7 +117,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=array"
+      "+test=array",
+      "+test=array +case=random1",
+      "+test=array +case=random2",
+      "+test=array +case=clamp"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,14 +41,16 @@ name = "FF"
 extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
 
 # Clock-domain crossings at the array
+# The synchronizers sit inside each copy, whose own run checks them as a reset crossing; at this level the
+# reset pins end on the copies' pins, which are no flip-flops.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n_*", "presetn_*"]
 modes = ["func"]
 reason = "each copy's reset pins, asserted asynchronously and released through the copy's own synchronizers"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n_*", "presetn_*"]
 modes = ["shift"]
 reason = "in shift mode each reset pin reaches only its copy's synchronizer clears, whose output test mode holds inactive"

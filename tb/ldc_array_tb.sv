@@ -34,6 +34,7 @@ module ldc_array_agent (
 );
 
   localparam int CASE_WORDS = 1 << 14;
+  string case_name;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_COMMIT = 12'h008;
   localparam logic [11:0] ADDR_ERROR = 12'h080;
@@ -257,8 +258,9 @@ module ldc_array_agent (
 
     // load the case file
     foreach (case_words[i]) case_words[i] = 32'hDEAD_BEEF;
-    $readmemh("tests/cases/array.hex", case_words);
-    if (case_words[0] !== 32'h4C44_4331) fail("tests/cases/array.hex does not start with LDC1");
+    if (!$value$plusargs("case=%s", case_name)) case_name = "array";
+    $readmemh({"tests/cases/", case_name, ".hex"}, case_words);
+    if (case_words[0] !== 32'h4C44_4331) fail({"tests/cases/", case_name, ".hex does not start with LDC1"});
     frames = case_words[1];
     if (frames < 1 || frames > 8) begin
       fail($sformatf("array.hex has %0d frames", frames));
@@ -270,7 +272,7 @@ module ldc_array_agent (
       position += 1 + 2 * case_words[position];
       position += 8 + case_words[position + 7] + 1;
     end
-    if (case_words[position] !== 32'h454E_4431) fail("tests/cases/array.hex does not end with END1");
+    if (case_words[position] !== 32'h454E_4431) fail({"tests/cases/", case_name, ".hex does not end with END1"});
     monitor_frame = next_output_frame(0);
     checks_on = 1'b1;
 
