@@ -76,3 +76,12 @@ Runs
      - none
      - 0 (router and drc)
      - 12,012 cells and 22,344 SRAM, 56.9% utilization
+   * - 008-array-signoff
+     - ce852c4, array from run 007
+     - array assembled, whole sign-off (open items in signoff/pending)
+     - -108 at the array's tbus_out port (SS); +474 between copies
+     - 
+     - -154 at the array's scan_in ports; +134 between copies (FF)
+     - none
+     - not finished
+     - 1223.6 x 205.5 um die, four copies
