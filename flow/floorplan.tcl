@@ -50,6 +50,16 @@ set core_width [expr {$core_area / $core_height}]
 # Snap the core to whole rows and sites
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Keep the frozen outline, and stop if the netlist has outgrown it
+if {[info exists frozen_core]} {
+    puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um, the frozen core is %.3f x %.3f um" \
+        $core_width $core_height {*}$frozen_core]
+    if {$core_width * $core_height > [lindex $frozen_core 0] * [lindex $frozen_core 1] * 1.02} {
+        error "floorplan: the netlist needs more than 2% over the frozen core"
+    }
+    lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, scan flops add %.1f, about %d taps of %.3f, SRAMs %.1f" \

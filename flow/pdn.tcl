@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAM grid: M5 straps across each macro's M4 supply rows
 define_pdn_grid -name sram -macro -cells $sram_master -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -pitch [expr {$strap_m5_pitch / 2}] -offset 2.0
+add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -pitch $sram_strap_m5_pitch -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

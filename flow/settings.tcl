@@ -33,6 +33,8 @@ set slvt_share_limit 0.25
 # Floorplan
 set target_utilization 0.54
 set aspect_ratio 1.5
+# The core was frozen with the RTL at this size, so later netlists keep the outline that the array was planned on.
+set frozen_core {301.59 201.15}
 set sram_channel 20.0
 set keepout_size 20.0
 set min_core_height [expr {2 * 84.0 + 20.0}]
@@ -63,10 +65,13 @@ set scan_fanout_limit 64
 
 # Power grid
 set rail_width 0.018
+# M5 and M6 straps stand 10 um apart for each net, since the thin M5 straps and the rails between them gave
+# most of the static drop at a 20 um pitch.
 set strap_m5_width 0.12
-set strap_m5_pitch 20.0
+set strap_m5_pitch 10.0
+set sram_strap_m5_pitch 10.0
 set strap_m6_width 0.288
-set strap_m6_pitch 20.16
+set strap_m6_pitch 10.08
 set strap_m7_width 0.544
 set strap_m7_pitch 20.0
 set strap_top_width 1.6
@@ -123,3 +128,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 set layout_tech $platform/KLayout/asap7.lyt
 set rcx_rules $platform/rcx_patterns.rules
+
+# Array
+# Each array port stands this far outside its copy's pin, joined to it by a stub of the pin's layer.
+set array_port_stub 1.0
