@@ -192,7 +192,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)
 
-.PHONY: views compare-views array array-flat
+.PHONY: views compare-views array array-flat check-array-rtl
 
 $(VIEW_BUILD)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl
 	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
@@ -216,7 +216,7 @@ compare-views: views
 # Array layout from the block's abstract and GDS
 ARRAY_TECH_LEF := $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
 
-$(ARRAY_BUILD)/final/$(ARRAY).odb: $(ARRAY_BUILD)/synth/$(ARRAY).v views/$(TOP).lef flow/array.tcl
+$(ARRAY_BUILD)/final/$(ARRAY).odb: $(ARRAY_BUILD)/synth/$(ARRAY).v views/$(TOP).lef flow/array.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/array.tcl) 2>&1 | tee $(@D)/array.log
 
@@ -226,6 +226,17 @@ $(ARRAY_BUILD)/final/$(ARRAY).gds: $(ARRAY_BUILD)/final/$(ARRAY).odb $(BUILD)/fi
 	    -rd cells="$(abspath $(BUILD)/final/$(TOP).gds)"
 
 array: $(ARRAY_BUILD)/final/$(ARRAY).gds
+
+# Compare the array's layout netlist with its RTL, pin bit by pin bit, with the block as a black box.
+# The block's RTL instantiates a kit cell and the SRAM, so their simulation models stand in for them.
+ARRAY_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(ARRAY).json'))['files']))")
+
+check-array-rtl: $(ARRAY_BUILD)/final/$(ARRAY).odb
+	yosys -q -p "read_slang --top $(ARRAY) --single-unit --blackboxed-module $(TOP) tb/models/ICGx1_ASAP7_75t_L.sv \
+	    tb/models/fakeram7_256x256.sv $(ARRAY_FILES); hierarchy -top $(ARRAY); proc; opt_clean; \
+	    write_verilog -noattr -noexpr $(ARRAY_BUILD)/final/$(ARRAY).rtl.v"
+	python3 flow/compare_netlists.py --top $(ARRAY) --cell $(TOP) $(ARRAY_BUILD)/final/$(ARRAY).rtl.v \
+	    $(ARRAY_BUILD)/final/$(ARRAY).v
 
 # Flat timing of the timing bus between copies against the array's Liberty timing
 FLAT_WORK := $(ARRAY_BUILD)/flat

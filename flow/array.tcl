@@ -18,15 +18,18 @@ set width [$master getWidth]
 set height [$master getHeight]
 puts "array: $top is [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um"
 
-# Size the die to the copies side by side, with no channel
-$block setDieArea [odb::new_Rect 0 0 [expr {$copies * $width}] $height]
-$block setCoreArea [odb::new_Rect 0 0 [expr {$copies * $width}] $height]
+# Size the die to the copies side by side, with no channel, and a narrow band all round for the port stubs
+set margin [expr {round($array_port_stub * [$block getDbUnitsPerMicron])}]
+set die_width [expr {$copies * $width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+$block setDieArea [odb::new_Rect 0 0 $die_width $die_height]
+$block setCoreArea [odb::new_Rect $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 # Place copy 0 at the west edge and the others east of it, all in R0
 for {set copy 0} {$copy < $copies} {incr copy} {
     set inst [$block findInst u_ldc$copy]
     $inst setOrient R0
-    $inst setOrigin [expr {$copy * $width}] 0
+    $inst setOrigin [expr {$margin + $copy * $width}] $margin
     $inst setPlacementStatus FIRM
 }
 
@@ -50,13 +53,32 @@ foreach mterm [$master getMTerms] {
 }
 dict for {side names} $sides { puts "array: [llength $names] pins on the $side edge of $top" }
 
-# Copy a block pin's shapes, moved by an offset, onto a top port
-proc copy_pin {mterm bterm offset} {
+# Put a top port on the die edge beside a copy's pin, and join the two by a stub of the pin's layer.
+# A wire that lies wholly inside a block pin stops extraction (ODB-0420), so the port stands apart.
+proc port_beside_pin {mterm bterm dx dy side} {
+    set shift_x [dict get {north 0 south 0 west -1 east 1} $side]
+    set shift_y [dict get {north 1 south -1 west 0 east 0} $side]
+    set reach $::margin
     foreach mpin [$mterm getMPins] {
         set pin [odb::dbBPin_create $bterm]
         foreach box [$mpin getGeometry] {
-            odb::dbBox_create $pin [$box getTechLayer] [expr {[$box xMin] + $offset}] [$box yMin] \
-                [expr {[$box xMax] + $offset}] [$box yMax]
+            set layer [$box getTechLayer]
+            set xmin [expr {[$box xMin] + $dx}]
+            set ymin [expr {[$box yMin] + $dy}]
+            set xmax [expr {[$box xMax] + $dx}]
+            set ymax [expr {[$box yMax] + $dy}]
+            odb::dbBox_create $pin $layer [expr {$xmin + $shift_x * $reach}] [expr {$ymin + $shift_y * $reach}] \
+                [expr {$xmax + $shift_x * $reach}] [expr {$ymax + $shift_y * $reach}]
+
+            # draw the stub from the port's centre to the pin's centre
+            set x [expr {($xmin + $xmax) / 2}]
+            set y [expr {($ymin + $ymax) / 2}]
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create [$bterm getNet]]
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $x $y
+            $encoder addPoint [expr {$x + $shift_x * $reach}] [expr {$y + $shift_y * $reach}]
+            $encoder end
         }
         $pin setPlacementStatus FIRM
     }
@@ -65,20 +87,23 @@ proc copy_pin {mterm bterm offset} {
 # Make each copy's north and south pins the array's ports, with the copy's suffix
 set count 0
 for {set copy 0} {$copy < $copies} {incr copy} {
-    set offset [expr {$copy * $width}]
-    foreach name [concat [dict get $sides north] [dict get $sides south]] {
-        regexp {^([^\[]+)(.*)$} $name -> base bit
-        set bterm [$block findBTerm ${base}_$copy$bit]
-        if {$bterm eq "NULL"} { error "array: no port ${base}_$copy$bit for pin $name of u_ldc$copy" }
-        copy_pin [$master findMTerm $name] $bterm $offset
-        incr count
+    set offset [expr {$margin + $copy * $width}]
+    foreach side {north south} {
+        foreach name [dict get $sides $side] {
+            regexp {^([^\[]+)(.*)$} $name -> base bit
+            set bterm [$block findBTerm ${base}_$copy$bit]
+            if {$bterm eq "NULL"} { error "array: no port ${base}_$copy$bit for pin $name of u_ldc$copy" }
+            port_beside_pin [$master findMTerm $name] $bterm $offset $margin $side
+            incr count
+        }
     }
 }
 
 # Take the timing bus from copy 0's west edge and copy 3's east edge
 foreach {side copy} [list west 0 east [expr {$copies - 1}]] {
     foreach name [dict get $sides $side] {
-        copy_pin [$master findMTerm $name] [$block findBTerm $name] [expr {$copy * $width}]
+        port_beside_pin [$master findMTerm $name] [$block findBTerm $name] [expr {$margin + $copy * $width}] \
+            $margin $side
         incr count
     }
 }
@@ -126,16 +151,15 @@ proc wire_along {net layer xmin ymin xmax ymax} {
 }
 
 # Wire each timing bus net across the shared edge
-# The ports get no wire, because a wire that lies wholly inside a block pin stops extraction (ODB-0420).
 set wired 0
 for {set copy 0} {$copy < $copies - 1} {incr copy} {
-    set offset [expr {($copy + 1) * $width}]
+    set offset [expr {$margin + ($copy + 1) * $width}]
     foreach name [dict get $sides east] {
         set box [[$master findMTerm $name] getBBox]
         set layer [[lindex [[lindex [[$master findMTerm $name] getMPins] 0] getGeometry] 0] getTechLayer]
         set net [[[$block findInst u_ldc$copy] findITerm $name] getNet]
-        wire_along $net $layer [expr {[$box xMin] - $width + $offset}] [$box yMin] \
-            [expr {[$box xMax] - $width + $offset + [$box dx]}] [$box yMax]
+        wire_along $net $layer [expr {[$box xMin] - $width + $offset}] [expr {[$box yMin] + $margin}] \
+            [expr {[$box xMax] - $width + $offset + [$box dx]}] [expr {[$box yMax] + $margin}]
         incr wired
     }
 }
@@ -163,13 +187,13 @@ foreach {name type} {VDD POWER VSS GROUND} {
     $bterm setSigType $type
     set mterm [$master findMTerm $name]
     for {set copy 0} {$copy < $copies} {incr copy} {
-        set offset [expr {$copy * $width}]
+        set offset [expr {$margin + $copy * $width}]
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[[$box getTechLayer] getName] ne "M9"} continue
                 set pin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $pin [$box getTechLayer] [expr {[$box xMin] + $offset}] [$box yMin] \
-                    [expr {[$box xMax] + $offset}] [$box yMax]
+                odb::dbBox_create $pin [$box getTechLayer] [expr {[$box xMin] + $offset}] \
+                    [expr {[$box yMin] + $margin}] [expr {[$box xMax] + $offset}] [expr {[$box yMax] + $margin}]
                 $pin setPlacementStatus FIRM
             }
         }
