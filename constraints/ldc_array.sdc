@@ -82,7 +82,7 @@ set_input_delay {*}$outside_pclk -max 500 -add_delay $test_controls
 set_input_delay {*}$outside_pclk -min 0 -add_delay $test_controls
 
 # Resets
-# Each reset is asserted asynchronously and released through a synchronizer inside its copy, so only its delay
-# into the copy is bounded (1000 ps, one clk period) and hold is not checked.
+# Each reset is asynchronous to the clocks and enters only the first stage of a synchronizer inside its copy, so
+# only its delay into the copy is bounded (1000 ps, one clk period) and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n_* presetn_*}]
 set_false_path -hold -from [get_ports {rst_n_* presetn_*}]

@@ -50,7 +50,7 @@ set_output_delay {*}$outside_pclk -max 4000 $pclk_out
 set_output_delay {*}$outside_pclk -min 0 $pclk_out
 
 # Resets
-# Each reset port still reaches the clears of its copy's synchronizer and stays asynchronous to the tester clocks,
-# so its delay into the copy is bounded (1000 ps) and hold is not checked.
+# Each reset port still reaches the first stage of its copy's synchronizer and stays asynchronous to the tester
+# clocks, so its delay into the copy is bounded (1000 ps) and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n_* presetn_*}]
 set_false_path -hold -from [get_ports {rst_n_* presetn_*}]

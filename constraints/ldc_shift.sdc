@@ -50,10 +50,14 @@ set_output_delay {*}$outside_pclk -max 4000 $pclk_out
 set_output_delay {*}$outside_pclk -min 0 $pclk_out
 
 # Resets
-# Each reset port still reaches the clears of its synchronizer and stays asynchronous to the tester clocks, so its
-# delay to the registers is bounded (1000 ps) and hold is not checked.
+# Both resets are asynchronous to the clocks and enter only the first stage of a synchronizer in their own domain.
+# The input delays give that stage a timed arrival, so the maximum delay (1000 ps) bounds it, and its hold check is
+# kept like any other input's.
+set_input_delay {*}$outside -max 4000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside_pclk -max 4000 [get_ports presetn]
+set_input_delay {*}$outside_pclk -min 0 [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
-set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock domain crossings
 # No chain mixes the two clocks, and their capture paths cross only through two-stage synchronizers and the words

@@ -33,7 +33,8 @@ mean clock arrival at the block's registers.
      - async
      - north
      - 
-     - ``clk`` domain reset, active low
+     - ``clk`` domain reset, active low, sampled by ``clk`` (which must
+       run during the reset)
    * - ``pclk``
      - in
      - 
@@ -45,7 +46,8 @@ mean clock arrival at the block's registers.
      - async
      - north
      - 
-     - ``pclk`` domain reset, active low
+     - ``pclk`` domain reset, active low, sampled by ``pclk`` (which must
+       run during the reset)
    * - ``s_axis_tdata[31:0]``
      - in
      - ``clk``
@@ -194,17 +196,20 @@ Requests that meet
    * - ``ERROR`` set and cleared in one cycle
      - The set wins.
    * - ``rst_n`` during traffic
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall as the reset is
-       asserted, so no transfer completes on that edge or while the reset is
-       held. Pixels in the block are lost. The configuration slots return to
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall just after the second or
+       third ``clk`` edge after the reset is asserted, and no transfer
+       completes after that until the reset is released. Pixels in the block
+       are lost, including one taken on the edge where the outputs fall. The configuration slots return to
        ``ENABLE`` = 0, so the next output needs a commit. The register port
        keeps working, and a commit written during the reset is taken by the
        first frame start after it.
    * - ``presetn`` during traffic
-     - ``apb_pready`` falls as the reset is asserted, and no APB transfer
-       completes. The streams carry on with the configuration in use. The
-       staging registers return to 0, and a commit that ``clk`` has not yet
-       taken is withdrawn.
+     - ``apb_pready`` falls just after the second or third ``pclk`` edge
+       after the reset is asserted, and no APB transfer completes after
+       that. The streams carry on with the configuration in use. A commit
+       that ``clk`` has not yet taken is withdrawn, and the staging registers
+       return to 0 two ``pclk`` cycles later, so a frame start that still
+       takes the withdrawn commit takes its staged values whole.
    * - A frame start in mid-frame
      - The frame ends. Rows not yet received are never written, and output
        pixels that need them are black (``ERROR.SLOT``, ``ERROR.MID_FRAME``).

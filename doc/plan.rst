@@ -164,9 +164,18 @@ over the probes. Each color's ``ys`` is then clamped to
 the model alike. A clamp that moves ``ys`` by more than 16 (a quarter row)
 sets ``ERROR.CLAMP``.
 
+The whole coordinate is clamped, fraction included, before it is split into
+row and fraction. A pixel whose ``ys`` lies at ``9 + 63/64`` under a bound
+``lo(y) = 10`` is therefore sampled at ``10 + 0/64``, and one above ``hi(y)``
+at ``hi(y) + 63/64``.
+
 The rows that output row ``y`` may read are ``first(y) = clip(lo(y))`` to
-``last(y) = clip(hi(y) + 1)``, where ``clip`` limits a row to
-``[0, SRC_H - 1]``.
+``last(y) = min(clip(hi(y) + 1), first(y) + 15)``, where ``clip`` limits a
+row to ``[0, SRC_H - 1]``. Both are rows of the output row's own source
+frame, so a bound below or above the source window never names a row of the
+frame before or after it. The 15-row cap matters only for a map that breaks
+the span rule: a row beyond ``first(y) + 15`` is never held for output row
+``y``, so its fetches give black and set ``ERROR.SLOT``.
 
 
 Window, black and fetches
@@ -233,14 +242,27 @@ The writer starts row ``q`` only when ``q - 16`` is below every row that the
 reader may still read. The reader keeps these rows: from the rows of the
 oldest output row that has a pixel between the generator's probes and the
 head of the lookahead queue, and from the probed next row, the least
-``B + first(y)``. Before the first probes of a frame the reader keeps every
-row of that frame. The new row's slot is marked incomplete at its first word
+``B + first(y)``. An output row's probed bounds stop counting once its last
+pixel has left the coordinate pipeline, where the pixels' own rows take
+over, except for the frame's last row. The next row's kept rows are never
+below the current row's. Before the first probes of a frame the reader keeps
+every row of that frame. The new row's slot is marked incomplete at its first word
 and complete at its last word.
 
 The generator starts output row ``y`` only once row ``B + last(y)`` is
 complete, or the writer has given up that frame's rows (see below). Under the
 programming rules an output row reads at most 14 rows, one more is being
-written, and one is spare.
+written, and one is spare. A map whose bounds fall from one row to the next
+breaks the rules. Its next row keeps no row below the current row's first
+row, so the writer still reaches ``B + last(y)``, and which of the next row's
+fetches give black then depends on timing.
+
+The last output row of a frame waits for no probe of the next frame. The
+generator takes the next frame, and probes its first rows, only after the
+last pixel of the frame has left the generator. Until then the writer keeps
+the rows of the frame's last output row and stops at ``first(y) + 15``, so
+source rows below them wait, and the next frame's first rows follow once the
+last output row has been read.
 
 Frame configurations: the staged registers become a frame's configuration
 when that frame's first source pixel is accepted, if a commit is pending.
@@ -406,7 +428,8 @@ Programming rules
 - Along every output column, ``ys`` increases with the output row, so
   ``lo(y)`` and ``hi(y)`` never decrease within a frame.
 - ``hi(y) - lo(y)`` is at most 12 (a vertical span of 12 source rows, 14 with
-  the row below).
+  the row below). The span counts every probe, including row ends whose
+  pixels are black because they fall outside the source window.
 - Each stationary radius enabled in ``STAT_RHOi_c`` is a root of the
   derivative of color ``c``'s scale in ``rho``, rounded to the nearest
   integer.
@@ -419,9 +442,13 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
-Both are asserted asynchronously and released through a two-stage
-synchronizer of their own domain. The functional flip-flops take the
-synchronized reset synchronously.
+Each is sampled by a two-stage synchronizer in its own domain, for assertion
+as well as release, and that registered reset drives both the functional
+flip-flops (synchronously) and the gates of the handshake outputs. Every
+output therefore changes only just after a clock edge. The clock must run
+while its reset is asserted: a reset takes effect at the second or third
+rising edge after it is asserted, and is released likewise. Hold a reset for
+at least four cycles of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -429,18 +456,28 @@ synchronized reset synchronously.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. The line buffer,
-       both configuration slots (``ENABLE`` = 0), the pipeline, ``ERROR`` and
-       ``FRAME_COUNT`` are cleared. The register file keeps its staging
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall just after the edge where
+       the synchronized reset falls. The line buffer, both configuration
+       slots (``ENABLE`` = 0), the pipeline, ``ERROR`` and ``FRAME_COUNT``
+       are cleared at the next edge. The register file keeps its staging
        registers and accepts accesses, and a pending commit stays pending
        until ``clk`` leaves reset and a frame start takes it.
    * - ``presetn`` alone
-     - ``apb_pready`` falls at once. The staging registers return to their
-       reset values and a pending commit is withdrawn unless ``clk`` has
-       already taken it. ``clk`` keeps running with its last configuration.
+     - ``apb_pready`` falls just after the edge where the synchronized reset
+       falls, and the commit request is withdrawn at the next edge. The
+       staging registers hold their values for two more ``pclk`` cycles and
+       then return to their reset values, so a frame start that meets the
+       withdrawn request in the ``clk`` synchronizer takes the staged values
+       whole. ``clk`` keeps running with its last configuration, or with the
+       withdrawn commit if a frame start took it in that window.
 
-No transfer completes on the edge where a reset takes effect. The timing bus
-register has no reset and keeps passing the bus during either reset.
+A transfer that completes on the edge where the synchronized reset falls is
+taken by the block and then cleared with the rest of the domain. No transfer
+completes after that edge. An APB write whose setup phase ends on that edge
+still takes effect, although its access never completes, so a write in
+flight when ``presetn`` is asserted, a commit included, must be treated as
+uncertain. The timing bus register has no reset and keeps
+passing the bus during either reset.
 
 
 Throughput
@@ -516,8 +553,8 @@ The two clocks meet only in the register file. The commit and status
 requests and acknowledges cross through two-stage synchronizers, and the
 staging words and the status copy are held stable while their qualifier is
 high. Each crossing is bounded by a 1.0 ns maximum delay with no hold check.
-Both resets are asserted asynchronously and bounded by the same 1.0 ns to the
-registers.
+Both resets enter only the first stage of their synchronizer, bounded by the
+same 1.0 ns.
 
 
 Floorplan
@@ -587,9 +624,9 @@ change of the RTL needs a reason from a report, a review or a failing test.
 Test
 ----
 
-Every functional flip-flop takes its reset synchronously, so each one becomes
-a mux-D scan flop (ASAP7 has no scan flop with an asynchronous clear). Only the
-four stages of the two reset synchronizers stay out of the chains. Scan uses 16
+Every flip-flop takes its reset synchronously, or has none, so each one
+becomes a mux-D scan flop (ASAP7 has no scan flop with an asynchronous clear),
+the stages of the reset synchronizers included. Scan uses 16
 chains, 14 on ``clk`` and 2 on ``pclk``, stitched by location after the first
 global placement. No chain mixes clocks or ends on a synchronizer's first
 stage. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at

@@ -754,6 +754,17 @@ module ldc_coord
     end
   end
 
+  // Release a row's set once its last pixel has reached the request stage, where the pixel's own
+  // keep takes over. Otherwise, with no further row to probe, the set of the row before the
+  // frame's last row would hold the writer below the last row's rows. The frame's last row keeps
+  // its set until its last transfer.
+  logic [1:0] row_done;
+
+  for (genvar s = 0; s < 2; s++) begin : release_set
+    assign row_done[s] = valid10 && !tag10.probe && tag10.last && !tag10.frame_last
+                      && (tag10.set == 1'(s));
+  end
+
   // finish the bounds of a probed row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -770,20 +781,45 @@ module ldc_coord
         end else if (set_finish[s]) begin
           set_ready[s] <= 1'b1;
           set_hold[s] <= 1'b1;
-        end else if (state == PREPARE_R2 && probe_row[0] == 1'(s)) begin
-          set_ready[s] <= 1'b0;
+        end else begin
+          if (state == PREPARE_R2 && probe_row[0] == 1'(s)) set_ready[s] <= 1'b0;
+          if (row_done[s]) set_hold[s] <= 1'b0;
         end
         gate_open[s] <= set_ready[s] && before_or_equal(set_last_seq[s], resolved_seq);
       end
     end
   end
 
+  // Cap the last row at the first row plus 15, since the writer can never hold more rows than
+  // that for one output row. Only a map that breaks the span rule reaches the cap.
+  logic [1:0][10:0] set_first_row;
+  logic [1:0][10:0] set_end_row;
+  logic [1:0][11:0] set_cap_row;
+
+  for (genvar s = 0; s < 2; s++) begin : row_range
+    assign set_first_row[s] = clip_row(17'($signed(set_low[s])), src_last_row);
+    assign set_end_row[s] = clip_row(17'($signed(set_high[s])) + 17'sd1, src_last_row);
+    assign set_cap_row[s] = 12'(set_first_row[s]) + 12'd15;
+  end
+
+  // Keep no row below the held row's first for the next row. Only bounds that fall between rows,
+  // which break the rules, are raised here, and without it their kept rows could stop the writer
+  // short of the held row's last row.
+  logic [1:0][SEQ_W-1:0] own_keep;
+  logic [1:0] raise_keep;
+
+  for (genvar s = 0; s < 2; s++) begin : next_keep
+    assign own_keep[s] = base + SEQ_W'(set_first_row[s]);
+    assign raise_keep[s] = set_hold[1-s] && (own_keep[s] != set_keep_seq[1-s])
+                        && before_or_equal(own_keep[s], set_keep_seq[1-s]);
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (set_finish[s]) begin
-        set_keep_seq[s] <= base + SEQ_W'(clip_row(17'($signed(set_low[s])), src_last_row));
-        set_last_seq[s] <= base + SEQ_W'(clip_row(17'($signed(set_high[s])) + 17'sd1,
-                                                  src_last_row));
+        set_keep_seq[s] <= raise_keep[s] ? set_keep_seq[1-s] : own_keep[s];
+        set_last_seq[s] <= base + ((12'(set_end_row[s]) < set_cap_row[s])
+                                   ? SEQ_W'(set_end_row[s]) : SEQ_W'(set_cap_row[s]));
       end
     end
   end

@@ -144,8 +144,7 @@ module ldc_out
     end
   end
 
-  // Gate the valid with the synchronizer output, which falls asynchronously, so no transfer
-  // completes on the edge where rst_n takes effect.
+  // Gate the valid with the synchronized reset, so no transfer completes once it has fallen.
   assign m_axis_tvalid = out_valid & rst_n;
   assign m_axis_tdata = {2'b00, out_entry[29:0]};
   // Qualify the markers with the valid, because the entry register has no reset and the markers

@@ -137,11 +137,24 @@ module ldc_regs
     end
   end
 
-  // Gate the response with the synchronizer output, which falls asynchronously, so no transfer
-  // completes on the edge where presetn takes effect.
+  // Gate the response with the synchronized reset, so no transfer completes once it has fallen.
   assign apb_pready = ready_q & prst_n;
   assign apb_pslverr = slverr_q & prst_n;
   assign apb_prdata = rdata_q;
+
+  // Clear the staging words two pclk cycles after the commit request, because a frame start that
+  // meets the withdrawn request in the clk synchronizer still copies them. They take no writes
+  // from the moment the reset falls.
+  logic staging_reset_1;
+  logic staging_reset_2;
+  logic staging_rst_n;
+
+  always_ff @(posedge pclk) begin
+    staging_reset_1 <= prst_n;
+    staging_reset_2 <= staging_reset_1;
+  end
+
+  assign staging_rst_n = prst_n | staging_reset_1 | staging_reset_2;
 
   // stage the written bytes
   for (genvar i = 0; i < STAGED_WORDS; i++) begin : g_staged
@@ -150,17 +163,17 @@ module ldc_regs
       logic staged_clk;
       logic [31:0] value;
 
-      assign write_enable = request & apb_pwrite & write_ok & (word == 10'(i));
+      assign write_enable = prst_n & request & apb_pwrite & write_ok & (word == 10'(i));
 
       ldc_clock_gate u_gate (
         .clk     (pclk),
-        .enable  (write_enable | ~prst_n),
+        .enable  (write_enable | ~staging_rst_n),
         .scan_en (scan_en),
         .gclk    (staged_clk)
       );
 
       always_ff @(posedge staged_clk) begin
-        if (!prst_n) begin
+        if (!staging_rst_n) begin
           value <= 32'h0;
         end else begin
           value <= ((value & ~byte_mask) | (apb_pwdata & byte_mask)) & STAGED_MASK[i];

@@ -10,19 +10,14 @@ module ldc_reset_sync (
   logic meta;
   logic sync;
 
-  // assert asynchronously, release on the second edge
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      meta <= 1'b0;
-      sync <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      sync <= meta;
-    end
+  // Sample assertion as well as release, so the reset and the handshake gates it drives change
+  // only just after a clock edge. The clock must run while the reset is asserted.
+  always_ff @(posedge clk) begin
+    meta <= arst_n;
+    sync <= meta;
   end
 
-  // Hold the domain out of reset in test mode, so scan shift and capture never see the reset. An OR
-  // keeps the raw reset off every path but the clear pins of the two stages.
+  // hold the domain out of reset in test mode
   assign rst_n = sync | test_mode;
 
 endmodule

@@ -61,8 +61,7 @@ module ldc_writer
   logic skid_user;
   logic skid_last;
 
-  // Gate the ready with the synchronizer output, which falls asynchronously, so no transfer
-  // completes on the edge where rst_n takes effect.
+  // Gate the ready with the synchronized reset, so no transfer completes once it has fallen.
   assign s_axis_tready = ready_q & rst_n;
   assign accept = s_axis_tvalid & s_axis_tready;
 

@@ -22,16 +22,9 @@ model = ["tb/models/fakeram7_256x256.sv"]
 
 # Clock-domain crossings
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "outside reset pins, asserted asynchronously and released through a two-stage synchronizer in their own domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode the reset pins reach only the clears of their synchronizers, whose output test mode holds inactive"
+reason = "outside reset pins, asynchronous to both clocks, each sampled by a two-stage synchronizer in its own domain for assertion and release"
 
 [[crossing]]
 scheme = "synchroniser"
