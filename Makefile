@@ -117,7 +117,8 @@ ci-model:
 
 # Four-state reset check, and the SRAM wrapper against the macro model
 ci-sim:
-	$(call SIMULATE,tests/xcheck.f,xcheck_tb) 2>&1 | tee build/xcheck.log
+	$(call SIMULATE,tests/xcheck.f,xcheck_tb) > build/xcheck.log 2>&1; status=$$?; cat build/xcheck.log; \
+	    if [ $$status -ne 0 ]; then echo "ci-sim: the four-state check exited with $$status"; exit 1; fi
 	grep -qx 'BENCH PASS' build/xcheck.log
 	mkdir -p build/sram_tb
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module sram_tb \

@@ -85,7 +85,8 @@ covers it. Runs named ``test=...`` are runs of the block testbench
        the skid buffer is cleared, so a pixel or an APB write is lost.
      - medium
      - The registered ready and valid outputs are gated by the domain's
-       reset synchronizer output, which falls asynchronously.
+       synchronized reset. Since R16 that reset is registered for assertion
+       too, so the gate falls just after an edge.
      - ``test=reset_clk`` and ``test=reset_apb`` (resets at several phases
        of the period in traffic, no handshake while in reset, an access in
        the first cycle after release)
@@ -128,3 +129,78 @@ covers it. Runs named ``test=...`` are runs of the block testbench
        against about 775 wires a side.
      - Global route of the first placed design with no overflow over the
        SRAM columns
+
+A second reading of the plan, by cases worked through the line buffer, the
+resets and the crossings, gave the items below. Three held against the plan
+as it stood and are fixed; the other three were already handled by the
+design, and each has a directed test now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Status
+     - Fix or reason
+     - Covered by
+   * - R13
+     - The last output row of a frame leaves source rows unread, and the
+       next frame's first row must be probed before the last row's pixels,
+       while its first pixel waits behind those rows.
+     - already handled
+     - The generator probes the next frame only after the last pixel of
+       the frame has left it, so the last row waits for no probe. While
+       checking this, the set of the row before the last row was found to
+       hold the writer below the last row's rows; a row's set now stops
+       counting once its last pixel has left the pipeline.
+     - ``test=backtoback`` (frames whose last row reads rows 28 to 37 of
+       48, back to back), against the model
+   * - R14
+     - Bounds outside the source window name rows of the next frame, so the
+       start guard waits for them and the writer overwrites the next
+       frame's first rows.
+     - already handled
+     - ``first(y)`` and ``last(y)`` are clipped to the frame's own rows
+       before any guard uses them.
+     - ``test=backtoback`` (a map whose last four rows lie below the
+       source, and the identity map, back to back); ``test=identity``
+   * - R15
+     - A map whose span exceeds 15 rows deadlocks: the row waits for
+       ``hi + 1`` and the writer for the row.
+     - fixed
+     - An output row waits for at most ``first(y) + 15``. Rows beyond give
+       black and ``ERROR.SLOT``. The next row keeps no row below the
+       current row's, so falling bounds cannot stop the writer either.
+     - ``test=clamp`` (spans of 18 to 20 rows, a small visible span with
+       black row ends far above the source, and falling bounds)
+   * - R16
+     - The asynchronous reset assertion changes the handshake outputs at
+       any time, inside a running neighbour's setup window, and timing
+       sign-off never checks that path.
+     - fixed
+     - Both resets are sampled by their synchronizer for assertion as well
+       as release. The registered reset drives the handshake gates and the
+       flip-flops, and the clock must run during a reset.
+     - ``test=reset_clk``, ``test=reset_apb``, ``test=tbus`` (outputs
+       change only just after an edge of their clock; resets at six phases
+       of the period)
+   * - R17
+     - ``presetn`` clears the commit request and the staging words on one
+       edge, while the ``clk`` synchronizer still shows the request, so a
+       frame start copies cleared words.
+     - fixed
+     - The request is withdrawn first and the staging words hold for two
+       more ``pclk`` cycles, and they take no write once the reset has
+       fallen.
+     - ``test=reset_apb`` (frame starts 0 to 12 ``clk`` cycles after the
+       reset takes effect; every output frame is that of one of the two
+       configurations)
+   * - R18
+     - Clamping the source row and keeping the fraction moves a sample by
+       almost a full row.
+     - already handled
+     - The whole coordinate is clamped, to ``lo + 0/64`` below and
+       ``hi + 63/64`` above, in the RTL and the model.
+     - ``model:`` the clamp tests; ``test=clamp`` holds pixels clamped from
+       below and from above by less than a row, against the model

@@ -617,8 +617,14 @@ The RTL is frozen at commit 5686fae, after the first whole sign-off run
 called for its last change (the reset synchronizer's test-mode gate). The
 outline is frozen with it: the die is 305.91 x 205.47 um and the core
 301.59 x 201.15 um, at 54.7% utilization at the first placement (52,646
-cells at synthesis). A later
-change of the RTL needs a reason from a report, a review or a failing test.
+cells at synthesis). A later change of the RTL needs a reason from a report,
+a review or a failing test.
+
+One such change followed, at commit cf5f11a, for items R15 to R17 of the
+second review (doc/design_review.rst): the resets are sampled for assertion
+too, the staging words outlast a withdrawn commit, and an output row waits
+for at most 16 rows. The outline stayed as frozen, since the floorplan keeps
+the frozen core.
 
 
 Test

@@ -107,6 +107,8 @@ def settle_rows(cfg):
     """Shift every color's centre so that the top row's lo is source row 0."""
     lo = model.row_bounds(cfg, 0).lo
     cfg.center_y = [center - lo for center in cfg.center_y]
+    if min(cfg.center_y) < 0:
+        raise RuntimeError(f"settled centre rows {cfg.center_y} are negative")
 
 
 # cases
@@ -212,7 +214,70 @@ def case_backtoback():
     second.k1 = [-3000] * 3
     program_stationary(second)
     third = identity(64, 40, 64, 56)
-    return staged([first, second, third])
+
+    # The last output row leaves source rows unread, and the next frame
+    # follows at once. Rows 17 to 47 of the identity window wait for that row.
+    short = identity(32, 16, 32, 48)
+    deep = deep_rows()
+
+    # The bottom rows of the first map lie wholly below the source, and the
+    # identity map's last row has hi + 1 = SRC_H.
+    below = below_source()
+    full = identity(32, 40, 32, 40)
+
+    # The last output row needs rows beyond the reach of the row before it.
+    steep = steep_rows()
+    return staged([first, second, third, short, None, None, deep, below, None, full, None,
+                   steep, None])
+
+
+def deep_rows():
+    """A map with spans of 8 to 10 rows whose last output row ends near the source bottom."""
+    cfg = lens(64, 16, 72, 48, k1=(3888, 3240, 2592), rsq_shift=3, cx=32, cy=500,
+               center_x=[36] * 3, center_y=[520] * 3)
+    settle_rows(cfg)
+    cfg.center_y = [center + 10 for center in cfg.center_y]
+    bounds = model.row_bounds(cfg, cfg.out_h - 1)
+    if not (bounds.first + 15 < cfg.src_h - 1 and bounds.hi - bounds.lo >= 8):
+        raise RuntimeError(f"deep map's last row reads {bounds}")
+    return cfg
+
+
+def steep_rows():
+    """Four source rows per output row and spans of 12, all within the programming rules.
+
+    The colors' centres sit six rows apart. The last row's lo rises four rows
+    over the row before, so its last row lies 17 rows past the row before's
+    first, beyond the 16 rows of the buffer while that row's bounds are kept.
+    """
+    cfg = lens(32, 12, 64, 2000, k1=(28000,) * 3, k2=(16000,) * 3, rsq_shift=4, cx=16, cy=862,
+               center_x=[32] * 3, center_y=[3000, 3006, 3012])
+    settle_rows(cfg)
+    bounds = [model.row_bounds(cfg, oy) for oy in range(cfg.out_h)]
+    cfg.src_h = bounds[-1].hi + 6
+    bounds = [model.row_bounds(cfg, oy) for oy in range(cfg.out_h)]
+    before, last = bounds[-2], bounds[-1]
+    if last.hi - last.lo < 12 or last.lo - before.lo < 3 or last.last < before.first + 16:
+        raise RuntimeError(f"steep map's last rows read {before} and {last}")
+    return cfg
+
+
+def below_source():
+    """A map that stretches the rows, so its last rows fall wholly below the source.
+
+    The lens centre lies 200 columns right of the window, which gives rho
+    about 0.6 and a scale of about 1.1 across the window.
+    """
+    cfg = lens(32, 40, 48, 40, k1=(6000,) * 3, wx=300, cx=500, cy=20, center_x=[0] * 3,
+               center_y=[20] * 3)
+    columns = [point.xs for oy in (0, cfg.out_h - 1) for ox in (0, cfg.out_w - 1)
+               for point in model.map_pixel(cfg, ox, oy, clamp=False)]
+    cfg.center_x = [2 - min(columns) // 64] * 3
+    settle_rows(cfg)
+    outside = [oy for oy in range(cfg.out_h) if model.row_bounds(cfg, oy).lo > cfg.src_h - 1]
+    if len(outside) < 2 or black_share(cfg) > 0.2:
+        raise RuntimeError("below map has fewer than two rows below the source")
+    return cfg
 
 
 def case_midframe():
@@ -252,7 +317,13 @@ def case_clamp():
     settle_rows(ring)
     ring.clear_errors = 0
 
-    # check that both frames still clamp as intended
+    # Frame 2: with K1 = 1000 and K2 = -550 the flat part of the scale lies
+    # inside the window, and the truncation drops pixels 1/64 below lo(y).
+    under = lens(64, 24, 72, 40, k1=(1000,) * 3, k2=(-550,) * 3, rsq_shift=2, cx=32, cy=510,
+                 center_x=[36] * 3, center_y=[530] * 3)
+    settle_rows(under)
+
+    # check that the frames still clamp as intended
     largest, count = clamp_moves(flat)
     if not (count and largest <= model.CLAMP_TOLERANCE):
         raise RuntimeError(f"clamp frame 0 clamps {count} colors by up to {largest}")
@@ -260,7 +331,70 @@ def case_clamp():
         raise RuntimeError("clamp frame 1 is bounded without its stationary probe")
     if clamp_moves(ring)[0] > model.CLAMP_TOLERANCE:
         raise RuntimeError("clamp frame 1 clamps beyond the tolerance")
-    return staged([flat, ring])
+    largest, count = clamp_moves(under)
+    if not (count and largest <= model.CLAMP_TOLERANCE):
+        raise RuntimeError(f"clamp frame 2 clamps {count} colors by up to {largest}")
+
+    # Frames 4 to 7 break the programming rules and come last, so that their
+    # SLOT bits never meet a clearing commit. Frame 3 repeats frame 2 so that
+    # the ERROR read after frame 2 cannot see them.
+    frames = staged([flat, ring, under, None, wide_span(), end_probe_span(), folded(),
+                     folded_apart()])
+    for frame in frames[4:]:
+        frame.strict = False
+    frames[6].exact = False
+    frames[7].exact = False
+    return frames
+
+
+def wide_span():
+    """Colors 18 to 20 rows apart within each row, beyond the 15 rows that the buffer holds."""
+    cfg = lens(96, 12, 104, 64, k1=(7776, 6480, 5184), rsq_shift=3, cx=48, cy=500,
+               center_x=[52] * 3, center_y=[520] * 3)
+    settle_rows(cfg)
+    if min(spans(cfg)) < 16:
+        raise RuntimeError("wide span map has a row within the span rule")
+    return cfg
+
+
+def end_probe_span():
+    """Visible pixels within two rows, while the black row ends reach above the source."""
+    cfg = lens(256, 8, 40, 28, k1=(22000,) * 3, cx=128, cy=104, center_x=[20] * 3,
+               center_y=[126] * 3)
+    for oy in range(cfg.out_h):
+        bounds = model.row_bounds(cfg, oy)
+        rows = {point.ys >> 6 for ox in range(cfg.out_w)
+                for point in model.map_pixel(cfg, ox, oy, bounds) if not point.black}
+        if rows and max(rows) - min(rows) > 1:
+            raise RuntimeError(f"end probe map shows rows {sorted(rows)} in row {oy}")
+    if not any(model.row_bounds(cfg, oy).hi - model.row_bounds(cfg, oy).lo >= 16
+               for oy in range(cfg.out_h)):
+        raise RuntimeError("end probe map stays within the span rule")
+    return cfg
+
+
+def folded():
+    """A scale that falls fast enough that ys falls down every column, and the bounds with it."""
+    cfg = lens(64, 24, 72, 40, k1=(-29000,) * 3, cx=32, cy=230, center_x=[36] * 3,
+               center_y=[100] * 3)
+    if model.row_bounds(cfg, cfg.out_h - 1).hi >= model.row_bounds(cfg, 0).lo:
+        raise RuntimeError("folded map's bounds do not fall")
+    return cfg
+
+
+def folded_apart():
+    """The falling map with the colors six rows apart, so each row's last row is first(y) + 15.
+
+    A row's last row then lies past first(y + 1) + 15, which the writer reaches
+    only while the next row keeps the current row's rows.
+    """
+    cfg = folded()
+    cfg.center_y = [100, 106, 112]
+    cfg.src_h = 56
+    bounds = [model.row_bounds(cfg, oy) for oy in range(cfg.out_h)]
+    if not any(bounds[oy].last > bounds[oy + 1].first + 15 for oy in range(cfg.out_h - 1)):
+        raise RuntimeError("falling map with colors apart stays within the next row's reach")
+    return cfg
 
 
 def case_identity():
@@ -281,6 +415,20 @@ def case_reset():
     # The third frame keeps the second configuration, which shows whether a
     # commit withdrawn by presetn was taken all the same.
     return [Frame(model.config_writes(first)), Frame(model.config_writes(second)), Frame([])]
+
+
+def case_commit():
+    # Two outcomes of one source frame for a commit that presetn withdraws: the
+    # running configuration or the committed one, which differs in size and K1.
+    # Both frames list every staged register, since presetn clears them.
+    running = lens(48, 20, 52, 24, k1=(16000, 12000, 8000), k2=(-6000, -4000, -2000))
+    running.clear_errors = 1
+    committed = running.copy()
+    committed.out_w, committed.out_h = 40, 16
+    committed.wx, committed.wy = 4, 2
+    committed.k1 = [9000, 11000, 13000]
+    program_stationary(committed)
+    return [Frame(model.config_writes(running)), Frame(model.config_writes(committed), source=0)]
 
 
 def case_lateral():
@@ -310,6 +458,7 @@ CASE_BUILDERS = {
     "reset": case_reset,
     "array": case_array,
     "clamp": case_clamp,
+    "commit": case_commit,
     "lateral": case_lateral,
 }
 
@@ -334,7 +483,7 @@ def case_words(frames, result):
             words += [0, 0]
         pixels = result.outputs[index]
         words.append(len(pixels))
-        words += pixels
+        words += [UNCHECKED if pixel is None else pixel for pixel in pixels]
         error = result.errors[index]
         words.append(UNCHECKED if error is None else error)
     words.append(END)

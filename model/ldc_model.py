@@ -61,6 +61,8 @@ ERROR_NAMES = ["CLAMP", "SLOT", "SHORT_ROW", "LONG_ROW", "OUTSIDE", "MID_FRAME"]
 COLORS = 3
 RHO_MAX = 65535
 CLAMP_TOLERANCE = 16
+# rows after first(y) that the line buffer can hold for one output row
+ROW_REACH = 15
 
 
 def error_text(bits):
@@ -283,7 +285,8 @@ def row_bounds(cfg, oy, stationary=True):
 
     rows = [source_y(cfg, color, dy, scale(cfg, color, rho)) >> 6 for color, rho in probes]
     lo, hi = min(rows), max(rows)
-    return RowBounds(lo, hi, clip_row(cfg, lo), clip_row(cfg, hi + 1))
+    first = clip_row(cfg, lo)
+    return RowBounds(lo, hi, first, min(clip_row(cfg, hi + 1), first + ROW_REACH))
 
 
 # pixel mapping
@@ -340,11 +343,20 @@ def channel(word, color):
 
 @dataclass
 class Frame:
-    """One source frame: register writes before it, rows sent, and one odd row."""
+    """One source frame: register writes before it, rows sent, and one odd row.
+
+    strict=False lets the frame's configuration break the programming rules.
+    exact=False marks a frame whose pixels and ERROR depend on timing, so
+    run_stream gives None for them and for ERROR after every later frame.
+    source picks the index of the source pattern, by default the frame's own.
+    """
     writes: list
     sent_rows: int = None
     odd_row: int = None
     odd_length: int = 0
+    strict: bool = True
+    exact: bool = True
+    source: int = None
 
 
 class RenderedFrame(NamedTuple):
@@ -367,11 +379,11 @@ def render_frame(cfg, image, held_rows):
                 if point.black:
                     continue
 
-                # fetch the neighbourhood, given-up rows give black
+                # fetch the neighbourhood, given-up rows and rows past last(y) give black
                 x0, fx = point.xs >> 6, point.xs & 63
                 y0, fy = point.ys >> 6, point.ys & 63
                 rows = [y0, y0 + 1] if point.fetch_bottom else [y0]
-                if any(row >= held_rows for row in rows):
+                if any(row >= held_rows or row > bounds[oy].last for row in rows):
                     errors |= SLOT
                     continue
                 p00 = channel(image[y0][x0], color)
@@ -392,6 +404,8 @@ def frame_sent(cfg, frame):
 
 def source_image(cfg, frame, index):
     """Rows of a source frame as the line buffer holds them."""
+    if frame.source is not None:
+        index = frame.source
     image = []
     for y in range(min(frame_sent(cfg, frame), cfg.src_h)):
         length = frame.odd_length if y == frame.odd_row else cfg.src_w
@@ -437,7 +451,7 @@ def run_stream(frames, strict=True):
         configs.append(current)
 
         if strict:
-            problems = check_rules(current) if current.enable else []
+            problems = check_rules(current) if current.enable and frame.strict else []
             if frame_sent(current, frame) < current.src_h and index == len(frames) - 1:
                 problems.append("the last frame ends in mid-frame and would never finish")
             if problems:
@@ -455,6 +469,13 @@ def run_stream(frames, strict=True):
             output_errors.append(0)
 
     errors, sequential = error_checks(frames, configs, commits, outputs, bounds, output_errors)
+
+    # drop what depends on timing
+    inexact = [index for index, frame in enumerate(frames) if not frame.exact]
+    if inexact:
+        outputs = [[None] * len(pixels) if not frames[index].exact else pixels
+                   for index, pixels in enumerate(outputs)]
+        errors = [None if index >= inexact[0] else value for index, value in enumerate(errors)]
     return StreamResult(outputs, errors, configs, sequential, bounds)
 
 

@@ -146,6 +146,109 @@ def test_clamp_sets_error_beyond_tolerance():
     assert without_probe
 
 
+def test_clamp_keeps_the_whole_coordinate():
+    # K1 = -1 gives s = 65535 at rho = 1, so dy = 1 lands 63/64 below the centre row's next row.
+    cfg = Config(enable=1, out_w=32, out_h=4, src_w=64, src_h=64, cx=8, cy=1, rsq_shift=0)
+    cfg.k1 = [-1] * 3
+    cfg.center_x = [20] * 3
+    cfg.center_y = [9] * 3
+    below = model.RowBounds(lo=10, hi=12, first=10, last=13)
+    (point, _, _) = model.map_pixel(cfg, 8, 2, below)
+    assert point.ys_unclamped == 64 * 9 + 63
+    assert point.ys == 64 * 10
+
+    cfg.center_y = [13] * 3
+    above = model.RowBounds(lo=10, hi=12, first=10, last=13)
+    (point, _, _) = model.map_pixel(cfg, 8, 2, above)
+    assert point.ys_unclamped == 64 * 13 + 63
+    assert point.ys == 64 * 12 + 63
+
+
+def clamps_across_rows(cfg):
+    """Visible colors clamped up into lo(y) and down into hi(y) from the next row, by less than a row."""
+    up = down = 0
+    for oy in range(cfg.out_h):
+        bounds = model.row_bounds(cfg, oy)
+        for ox in range(cfg.out_w):
+            for point in model.map_pixel(cfg, ox, oy, bounds):
+                if point.black:
+                    continue
+                up += 64 * bounds.lo - 64 < point.ys_unclamped < 64 * bounds.lo
+                down += 64 * bounds.hi + 63 < point.ys_unclamped < 64 * bounds.hi + 128
+    return up, down
+
+
+def test_clamp_case_clamps_across_rows_both_ways():
+    import gen_cases
+    result = model.run_stream(gen_cases.case_clamp())
+    totals = [clamps_across_rows(cfg) for cfg in result.configs[:3]]
+    print(f"clamped up, down per frame: {totals}")
+    assert sum(up for up, _ in totals) > 0
+    assert sum(down for _, down in totals) > 0
+    assert result.errors[:3] == [0, 0, 0]
+
+
+# rows beyond the reach of one output row
+
+def test_rows_past_first_plus_15_are_black():
+    import gen_cases
+    cfg = gen_cases.wide_span()
+    cfg.clear_errors = 1
+    assert any("spans" in problem for problem in model.check_rules(cfg))
+    result = model.run_stream([Frame(model.config_writes(cfg), strict=False)])
+    assert result.errors == [model.SLOT]
+    pixels = result.outputs[0]
+    capped = 0
+    for oy in range(cfg.out_h):
+        bounds = model.row_bounds(cfg, oy)
+        assert bounds.last == min(model.clip_row(cfg, bounds.hi + 1), bounds.first + 15)
+        capped += bounds.last < model.clip_row(cfg, bounds.hi + 1)
+        for ox in range(cfg.out_w):
+            word = pixels[oy * cfg.out_w + ox]
+            for color, point in enumerate(model.map_pixel(cfg, ox, oy, bounds)):
+                if not point.black and (point.ys >> 6) + point.fetch_bottom > bounds.last:
+                    assert model.channel(word, color) == 0, (ox, oy, color)
+    assert capped == cfg.out_h
+
+
+def test_strict_stream_refuses_a_wide_span():
+    import gen_cases
+    cfg = gen_cases.wide_span()
+    with pytest.raises(ValueError):
+        model.run_stream([Frame(model.config_writes(cfg))])
+
+
+def test_inexact_frame_leaves_pixels_and_later_errors_undefined():
+    cfg = stream_config()
+    frames = [Frame(model.config_writes(cfg)), Frame([], exact=False), Frame([])]
+    result = model.run_stream(frames)
+    assert result.errors[0] == 0 and result.errors[1:] == [None, None]
+    assert all(pixel is None for pixel in result.outputs[1])
+    assert None not in result.outputs[2]
+
+
+def test_frame_can_reuse_another_source():
+    cfg = stream_config()
+    same = model.run_stream([Frame(model.config_writes(cfg)), Frame([], source=0)])
+    assert same.outputs[1] == same.outputs[0]
+    other = model.run_stream([Frame(model.config_writes(cfg)), Frame([])])
+    assert other.outputs[1] != other.outputs[0]
+
+
+def test_steep_map_outreaches_the_row_before_within_the_rules():
+    import gen_cases
+    cfg = gen_cases.steep_rows()
+    assert model.check_rules(cfg) == []
+    before, last = model.row_bounds(cfg, cfg.out_h - 2), model.row_bounds(cfg, cfg.out_h - 1)
+    print(f"rows before last {before}, last {last}")
+    assert last.hi - last.lo == 12
+    assert last.lo - before.lo >= 3
+    assert last.last == last.hi + 1 < cfg.src_h - 1
+    assert last.last >= before.first + 16
+    result = model.run_stream([Frame(model.config_writes(cfg)), Frame([])])
+    assert result.errors == [0, 0]
+
+
 # identity
 
 def test_identity_reproduces_source():
@@ -325,7 +428,7 @@ def read_case(name):
         assert count == out_w * out_h
         assert (out_w == 0) or out_w >= 32
         pixels = [next(words) for _ in range(count)]
-        assert all(pixel < 1 << 30 for pixel in pixels)
+        assert all(pixel < 1 << 30 or pixel == 0xFFFFFFFF for pixel in pixels)
         frames.append((writes, src_w, src_h, sent, odd_row, odd_length, out_w, out_h, pixels,
                        next(words)))
     assert next(words) == 0x454E4431
@@ -334,7 +437,8 @@ def read_case(name):
 
 
 @pytest.mark.parametrize("name", ["worst", "shared", "random1", "random2", "backtoback",
-                                  "midframe", "identity", "clamp", "reset", "array"])
+                                  "midframe", "identity", "clamp", "reset", "array", "lateral",
+                                  "commit"])
 def test_case_file_format(name):
     frames = read_case(name)
     pixels = sum(len(frame[8]) for frame in frames)
@@ -347,6 +451,14 @@ def test_identity_case_equals_source():
     out_w, out_h, pixels = frame[6], frame[7], frame[8]
     assert pixels == [model.source_pixel(ox, oy, 0) for oy in range(out_h) for ox in range(out_w)]
     assert frame[9] == 0
+
+
+def test_commit_case_gives_two_sizes_of_one_source():
+    running, committed = read_case("commit")
+    assert running[1:4] == committed[1:4]
+    assert running[6] != committed[6]
+    assert len(running[0]) == len(committed[0]) == len(model.STAGED_ADDRESSES)
+    assert running[8] != committed[8]
 
 
 def test_case_files_are_current():

@@ -877,18 +877,18 @@ module ldc_sched
     assign fills = grant & {read_members[5][row], read_members[4][row], read_members[3][row],
                             read_members[2][row], read_members[1][row], read_members[0][row]};
 
-    a_one_fill: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (fills & (fills - 1'b1)) == '0);
 
-    a_fill_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    a_fill_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !fill_valid[row] || entry_waiting[row][fill_pointer[row]]);
 
-    a_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    a_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       pending[row] == |(read_valid & {read_members[5][row], read_members[4][row], read_members[3][row],
                                       read_members[2][row], read_members[1][row], read_members[0][row]}));
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      a_fill_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      a_fill_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         entry_wait[row][entry] < 11'(FILL_BOUND));
     end
   end
@@ -902,20 +902,20 @@ module ldc_sched
       commands[COLOR_ROWS] = write_command[bank];
     end
 
-    a_one_command: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (commands & (commands - 1'b1)) == '0);
   end
 
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(advance && !retire && (queue_count == COUNT_W'(LOOKAHEAD))));
 
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(fifo_push && !fifo_pop && (fifo_count == FIFO_COUNT_W'(FIFO_DEPTH))));
 
-  a_queue_count: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_count == COUNT_W'(fifo_count) + COUNT_W'(head_valid));
 
-  a_post_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_post_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (post & read_valid) == '0);
 
 endmodule

@@ -332,6 +332,10 @@ module ldc_array_tb;
   logic [31:0] tbus_history [4] = '{default: '0};
   int tbus_edges = 0;
   int tbus_failures = 0;
+  int edge_failures = 0;
+  bit edge_checks = 1'b0;
+  real clk_rise_time = 0.0;
+  real pclk_rise_time = 0.0;
 
   // copy ports
   logic [31:0] s_axis_tdata [4];
@@ -503,6 +507,23 @@ module ldc_array_tb;
     );
   end
 
+  // Handshake outputs change only on a rising edge of their own clock, since both resets are synchronized.
+  function automatic void output_change(input int copy, input string name, input bit on_pclk);
+    real delay;
+    delay = $realtime - (on_pclk ? pclk_rise_time : clk_rise_time);
+    if (edge_checks && delay > 0.05) begin
+      edge_failures++;
+      $display("ERROR: copy %0d: %0s changed %0.3f ns after a %0s edge", copy, name, delay, on_pclk ? "pclk" : "clk");
+    end
+  endfunction
+
+  for (genvar i = 0; i < 4; i++) begin : edges
+    always @(s_axis_tready[i]) output_change(i, "s_axis_tready", 1'b0);
+    always @(m_axis_tvalid[i]) output_change(i, "m_axis_tvalid", 1'b0);
+    always @(apb_pready[i]) output_change(i, "apb_pready", 1'b1);
+    always @(apb_pslverr[i]) output_change(i, "apb_pslverr", 1'b1);
+  end
+
   // timing bus through all four copies
   always @(posedge clk) begin
     if (tbus_edges >= 5 && tbus_out !== tbus_history[3]) begin
@@ -543,15 +564,22 @@ module ldc_array_tb;
       $finish;
     end
     $display("test array, clk period %0.3f ns", period_ns);
+    // The generators note each rising edge before any flip-flop of that edge runs.
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(period_ns / 2.0) clk = ~clk;
+        if (clk) clk_rise_time = $realtime;
+      end
       begin
         #1.3;
-        forever #2.5 pclk = ~pclk;
+        forever begin
+          #2.5 pclk = ~pclk;
+          if (pclk) pclk_rise_time = $realtime;
+        end
       end
     join_none
 
-    // Apply the resets as a falling edge, so that the asynchronous clears act before the first clock edge.
+    // Hold both resets with the clocks running, since the synchronizers sample them.
     #0.05;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -564,10 +592,11 @@ module ldc_array_tb;
     #(0.3 * period_ns);
     rst_n = 1'b1;
     repeat (20) @(posedge pclk);
+    edge_checks = 1'b1;
     start = 1'b1;
 
     wait (done[0] && done[1] && done[2] && done[3]);
-    total = tbus_failures;
+    total = tbus_failures + edge_failures;
     for (int i = 0; i < 4; i++) total += failures[i];
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total);

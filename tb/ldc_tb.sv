@@ -27,6 +27,7 @@ module ldc_tb;
 
   // limits in clk cycles
   localparam longint COMMIT_SETTLE = 12;
+  localparam int RESET_HOLD = 4;
   localparam longint STALL_CYCLES = 20000;
   localparam int IDLE_CYCLES = 400;
   localparam int FAILURE_LIMIT = 20;
@@ -34,6 +35,13 @@ module ldc_tb;
   // Inputs change this long after a rising edge, because Verilator lets a task's assignment at the edge reach
   // the flip-flops of that same edge.
   localparam real DRIVE_SKEW = 0.1;
+
+  // Reset timing at the ports, counted in rising edges of the domain's clock. A handshake output may still
+  // be 1 up to the edge where the synchronized reset falls (the 2nd or 3rd), must be 0 after it, and may
+  // rise again from the 2nd edge after the pin is released. Outputs change this soon after an edge at most.
+  localparam int RESET_EDGES = 3;
+  localparam int RELEASE_EDGES = 2;
+  localparam real OUTPUT_DELAY = 0.05;
 
   // run settings
   string test_name = "";
@@ -163,6 +171,33 @@ module ldc_tb;
   int unsigned sink_random = 32'h8765_4321;
   int unsigned tbus_random = 32'h0BAD_F00D;
 
+  // clock edges and reset windows
+  real clk_rise_time = 0.0;
+  real pclk_rise_time = 0.0;
+  int clk_reset_edges = 0;
+  int pclk_reset_edges = 0;
+  int source_reset_transfers [RESET_EDGES + 1] = '{default: 0};
+  int output_reset_transfers [RESET_EDGES + 1] = '{default: 0};
+  int apb_reset_transfers [RESET_EDGES + 1] = '{default: 0};
+  real CLK_RESET_PHASES [6] = '{0.1, 0.5, 0.9, 0.3, 0.7, 0.97};
+
+  // the two outcomes of the commit sweep
+  localparam int CHOICE_WORDS = 1 << 12;
+  logic [31:0] choice_words [CHOICE_WORDS];
+  int choice_write_start [2] = '{default: 0};
+  int choice_write_count [2] = '{default: 0};
+  int choice_out_w [2] = '{default: 1};
+  int choice_pixels [2] = '{default: 0};
+  int choice_pixel_start [2] = '{default: 0};
+  int choice_src_w = 0;
+  int choice_src_h = 0;
+  bit choice_active = 1'b0;
+  bit choice_alive [2] = '{default: 1'b0};
+  int choice_index = 0;
+  int choice_seen = -1;
+  bit sweep_reads = 1'b0;
+  bit apb_abandoned = 1'b0;
+
   // bench tasks
   function automatic int unsigned xorshift(inout int unsigned state);
     state ^= state << 13;
@@ -273,10 +308,17 @@ module ldc_tb;
         fail($sformatf("%0s frame %0d: header out of range", path, f));
     end
 
-    // The clamp case exists to show that ERROR stays 0.
-    if (test_name == "clamp")
-      for (int f = 0; f < case_frames; f++)
-        if (expected_error[f] !== 32'h0) fail($sformatf("%0s frame %0d does not expect ERROR 0", path, f));
+    // The clamp case exists to show that clamps within a quarter row leave ERROR.CLAMP at 0.
+    if (test_name == "clamp") begin
+      int clean;
+      clean = 0;
+      for (int f = 0; f < case_frames; f++) begin
+        if (expected_error[f] !== NOT_CHECKED && expected_error[f][0])
+          fail($sformatf("%0s frame %0d expects ERROR.CLAMP", path, f));
+        clean += expected_error[f] === 32'h0;
+      end
+      if (clean < 3) fail($sformatf("%0s has %0d frames that expect ERROR 0", path, clean));
+    end
 
     word = case_take("END1");
     if (word !== CASE_END) begin
@@ -284,6 +326,33 @@ module ldc_tb;
       finish_run();
     end
     $display("loaded %0s: %0d frames, %0d words", path, case_frames, case_position);
+  endtask
+
+  task automatic load_choices();
+    int position;
+    foreach (choice_words[i]) choice_words[i] = 32'hDEAD_BEEF;
+    $readmemh("tests/cases/commit.hex", choice_words);
+    if (choice_words[0] !== CASE_MAGIC || choice_words[1] !== 32'd2) begin
+      fail("tests/cases/commit.hex does not hold two frames");
+      finish_run();
+    end
+    position = 2;
+    for (int k = 0; k < 2; k++) begin
+      choice_write_count[k] = choice_words[position];
+      choice_write_start[k] = position + 1;
+      position += 1 + 2 * choice_write_count[k];
+      if (k == 1 && (choice_words[position] != choice_src_w || choice_words[position + 1] != choice_src_h))
+        fail("the two frames of commit.hex differ in source size");
+      choice_src_w = choice_words[position];
+      choice_src_h = choice_words[position + 1];
+      choice_out_w[k] = choice_words[position + 5];
+      choice_pixels[k] = choice_words[position + 7];
+      choice_pixel_start[k] = position + 8;
+      position += 9 + choice_pixels[k];
+    end
+    if (choice_words[position] !== CASE_END) fail("tests/cases/commit.hex does not end with END1");
+    if (choice_out_w[0] == choice_out_w[1] || choice_pixels[0] == 0 || choice_pixels[1] == 0)
+      fail("the two frames of commit.hex must both have output and differ in OUT_W");
   endtask
 
   // verdict
@@ -294,16 +363,73 @@ module ldc_tb;
   endtask
 
   // clocks
+  // Each generator notes its rising edges before any flip-flop of the edge runs, so the output checks below
+  // see the edge of the change that they judge.
   task automatic start_clocks();
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(period_ns / 2.0) clk = ~clk;
+        if (clk) begin
+          clk_rise_time = $realtime;
+          clk_reset_edges++;
+        end
+      end
       begin
         // Start pclk 1.3 ns late so that its edges never meet those of clk.
         #1.3;
-        forever #2.5 pclk = ~pclk;
+        forever begin
+          #2.5 pclk = ~pclk;
+          if (pclk) begin
+            pclk_rise_time = $realtime;
+            pclk_reset_edges++;
+          end
+        end
       end
     join_none
   endtask
+
+  // count edges from each change of a reset pin, and check the hold time
+  always @(rst_n) begin
+    if (checks_on && rst_n === 1'b1 && clk_reset_edges < RESET_HOLD)
+      fail($sformatf("rst_n released after %0d clk edges, at least %0d needed", clk_reset_edges, RESET_HOLD));
+    clk_reset_edges = 0;
+  end
+
+  always @(presetn) begin
+    if (checks_on && presetn === 1'b1 && pclk_reset_edges < RESET_HOLD)
+      fail($sformatf("presetn released after %0d pclk edges, at least %0d needed", pclk_reset_edges, RESET_HOLD));
+    pclk_reset_edges = 0;
+  end
+
+  // A handshake output changes only on a rising edge of its own clock, never with the reset pin, and it
+  // rises neither after the synchronized reset has fallen nor before it can have been released.
+  function automatic void output_change(input string name, input logic value, input bit on_pclk);
+    real delay;
+    int edges;
+    logic pin;
+    if (!checks_on) return;
+    delay = $realtime - (on_pclk ? pclk_rise_time : clk_rise_time);
+    edges = on_pclk ? pclk_reset_edges : clk_reset_edges;
+    pin = on_pclk ? presetn : rst_n;
+    if (delay > OUTPUT_DELAY)
+      fail($sformatf("%0s changed to %b %0.3f ns after a %0s edge", name, value, delay, on_pclk ? "pclk" : "clk"));
+    if (value === 1'b1 && pin === 1'b0 && edges >= RESET_EDGES)
+      fail($sformatf("%0s rose at the %0d%0s edge after the reset pin fell", name, edges, edges == 3 ? "rd" : "th"));
+    if (value === 1'b1 && pin === 1'b1 && edges < RELEASE_EDGES)
+      fail($sformatf("%0s rose at edge %0d after the reset pin was released", name, edges));
+  endfunction
+
+  always @(s_axis_tready) output_change("s_axis_tready", s_axis_tready, 1'b0);
+  always @(m_axis_tvalid) output_change("m_axis_tvalid", m_axis_tvalid, 1'b0);
+  always @(apb_pready) output_change("apb_pready", apb_pready, 1'b1);
+  always @(apb_pslverr) output_change("apb_pslverr", apb_pslverr, 1'b1);
+
+  // The value sampled at an edge was set at the edge before, so from the edge after RESET_EDGES on the
+  // outputs must be 0 while the pin is low, and up to RELEASE_EDGES after its release.
+  function automatic bit reset_in_effect(input bit on_pclk);
+    if (on_pclk) return presetn === 1'b0 ? pclk_reset_edges > RESET_EDGES : pclk_reset_edges <= RELEASE_EDGES;
+    return rst_n === 1'b0 ? clk_reset_edges > RESET_EDGES : clk_reset_edges <= RELEASE_EDGES;
+  endfunction
 
   // cycle count and watchdogs
   always @(posedge clk) begin
@@ -353,6 +479,10 @@ module ldc_tb;
     last_progress = cycle;
     total_beats++;
     pass_beats++;
+    if (choice_active) begin
+      choice_beat();
+      return;
+    end
     if (monitor_frame >= case_frames) begin
       fail($sformatf("output beat %08h beyond the expected pixels", m_axis_tdata));
       return;
@@ -362,7 +492,7 @@ module ldc_tb;
     x = monitor_index % out_w[f];
     y = monitor_index / out_w[f];
     expected = case_words[pixel_start[f] + monitor_index];
-    if (m_axis_tdata !== expected)
+    if (expected !== NOT_CHECKED && m_axis_tdata !== expected)
       fail($sformatf("pass %0d frame %0d row %0d column %0d: expected %0s, got %0s",
                      pass_number, f, y, x, hex_pixel(expected), hex_pixel(m_axis_tdata)));
     if (m_axis_tuser !== (monitor_index == 0))
@@ -394,6 +524,31 @@ module ldc_tb;
     end
   endfunction
 
+  // Follow both outcomes of a sweep frame until one is left, and count the frame when it is complete.
+  function automatic void choice_beat();
+    for (int k = 0; k < 2; k++) begin
+      if (choice_alive[k] && (choice_index >= choice_pixels[k]
+                              || m_axis_tdata !== choice_words[choice_pixel_start[k] + choice_index]
+                              || m_axis_tuser !== (choice_index == 0)
+                              || m_axis_tlast !== (choice_index % choice_out_w[k] == choice_out_w[k] - 1)))
+        choice_alive[k] = 1'b0;
+    end
+    choice_index++;
+    if (!choice_alive[0] && !choice_alive[1]) begin
+      fail($sformatf("sweep frame pixel %0d, %0s, fits neither configuration", choice_index - 1,
+                     hex_pixel(m_axis_tdata)));
+      choice_active = 1'b0;
+      return;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (choice_alive[k] && choice_index == choice_pixels[k]) begin
+        choice_seen = k;
+        choice_active = 1'b0;
+        frames_completed++;
+      end
+    end
+  endfunction
+
   // stream checks
   logic previous_s_valid = 1'b0;
   logic previous_s_ready = 1'b0;
@@ -410,12 +565,27 @@ module ldc_tb;
   always @(negedge rst_n) reset_seen = 1'b1;
 
   always @(posedge clk) begin
-    if (checks_on && !rst_n) begin
-      if (s_axis_tready !== 1'b0) fail("s_axis_tready is not 0 while rst_n is low");
-      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is not 0 while rst_n is low");
+    if (checks_on && reset_in_effect(1'b0)) begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is 1 at clk edge %0d after rst_n %0s", clk_reset_edges, rst_n ? "rose" : "fell"));
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is 1 at clk edge %0d after rst_n %0s", clk_reset_edges, rst_n ? "rose" : "fell"));
     end
 
-    if (checks_on && rst_n) begin
+    // count transfers between the pin and the synchronized reset
+    if (checks_on && !rst_n && clk_reset_edges <= RESET_EDGES) begin
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        source_reset_transfers[clk_reset_edges]++;
+        $display("source transfer at clk edge %0d after rst_n fell", clk_reset_edges);
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        output_reset_transfers[clk_reset_edges]++;
+        $display("output transfer at clk edge %0d after rst_n fell, frame %0d pixel %0d checked",
+                 clk_reset_edges, monitor_frame, monitor_index);
+      end
+    end
+
+    if (checks_on) begin
       if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid))
         fail("stream handshake signal unknown");
 
@@ -432,7 +602,7 @@ module ldc_tb;
       end
 
       // check for gaps within rows
-      if (check_bursts && in_row && m_axis_tvalid !== 1'b1)
+      if (check_bursts && rst_n && in_row && m_axis_tvalid !== 1'b1)
         fail($sformatf("m_axis_tvalid low within row %0d of frame %0d, before column %0d",
                        monitor_index / out_w[monitor_frame], monitor_frame, monitor_index % out_w[monitor_frame]));
 
@@ -457,16 +627,18 @@ module ldc_tb;
     reset_seen = !rst_n;
   end
 
-  always @(posedge s_axis_tready or posedge m_axis_tvalid) begin
-    if (checks_on && !rst_n) fail("stream handshake signal rose while rst_n is low");
-  end
-
   // APB checks
   always @(posedge pclk) begin
-    if (checks_on && !presetn && apb_pready !== 1'b0) fail("apb_pready is not 0 while presetn is low");
-    if (checks_on && presetn) begin
+    if (checks_on && reset_in_effect(1'b1) && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b, apb_pslverr %b at pclk edge %0d after presetn %0s", apb_pready, apb_pslverr,
+                     pclk_reset_edges, presetn ? "rose" : "fell"));
+    if (checks_on) begin
       if (apb_pslverr === 1'b1 && apb_pready !== 1'b1) fail("apb_pslverr without apb_pready");
       if (apb_pready === 1'b1 && !(apb_psel && apb_penable)) fail("apb_pready outside an access phase");
+    end
+    if (checks_on && !presetn && pclk_reset_edges <= RESET_EDGES && apb_pready === 1'b1) begin
+      apb_reset_transfers[pclk_reset_edges]++;
+      $display("APB transfer to %03h completed at pclk edge %0d after presetn fell", apb_paddr, pclk_reset_edges);
     end
   end
 
@@ -502,14 +674,20 @@ module ldc_tb;
 
     @(posedge pclk);
     waits = 0;
-    while (!(presetn && apb_pready === 1'b1) && waits < 32) begin
+    apb_abandoned = 1'b0;
+    while (apb_pready !== 1'b1 && waits < 32 && !(presetn === 1'b0 && pclk_reset_edges > RESET_EDGES)) begin
       waits++;
       @(posedge pclk);
     end
-    if (waits >= 32) fail($sformatf("APB access to %03h never completed", address));
+
+    // An access phase that meets the synchronized presetn never completes, so the master gives it up.
+    if (apb_pready !== 1'b1 && presetn === 1'b0) begin
+      apb_abandoned = 1'b1;
+      $display("APB access to %03h given up in presetn", address);
+    end else if (waits >= 32) fail($sformatf("APB access to %03h never completed", address));
     else if (waits > apb_allowed_waits) fail($sformatf("APB access to %03h took %0d wait states", address, waits));
     read_data = apb_prdata;
-    error = apb_pslverr;
+    error = apb_abandoned ? 1'b0 : apb_pslverr;
 
     #(DRIVE_SKEW);
     apb_psel = 1'b0;
@@ -524,7 +702,7 @@ module ldc_tb;
     logic [31:0] ignored;
     logic error;
     apb_transfer(1'b1, address, data, strobe, ignored, error);
-    if (error !== refused)
+    if (!apb_abandoned && error !== refused)
       fail($sformatf("write of %08h to %03h: pslverr %b, expected %b", data, address, error, refused));
   endtask
 
@@ -690,7 +868,7 @@ module ldc_tb;
     accepted = 1'b0;
     while (!accepted && !pass_abort) begin
       @(posedge clk);
-      if (!pass_abort) accepted = rst_n && s_axis_tready === 1'b1;
+      accepted = s_axis_tready === 1'b1;
       #(DRIVE_SKEW);
     end
     s_axis_tvalid = 1'b0;
@@ -862,23 +1040,21 @@ module ldc_tb;
     logic [31:0] status;
     int edges;
 
-    phase = (attempt == 0) ? 0.1 : (attempt == 1) ? 0.5 : 0.9;
+    phase = CLK_RESET_PHASES[attempt];
     threshold = out_w[next_output_frame(0)] * (1 + attempt) + 5 * attempt;
     while (pass_beats < threshold) @(posedge clk);
 
-    // assert rst_n between edges
+    // Assert rst_n between edges. Both streams keep moving until the synchronized reset has fallen.
     @(posedge clk);
     #(phase * period_ns);
     rst_n = 1'b0;
+    $display("rst_n asserted %0.2f of a period after an edge, %0d pixels into pass %0d", phase, pass_beats, pass_number);
+    repeat (RESET_EDGES) @(posedge clk);
     pass_abort = 1'b1;
-    $display("rst_n asserted %0.1f of a period after an edge, %0d pixels into pass %0d", phase, pass_beats, pass_number);
-    #0.01;
-    if (s_axis_tready !== 1'b0) fail("s_axis_tready did not fall with rst_n");
-    if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid did not fall with rst_n");
-    frames_completed = 0;
 
     // access registers during the reset
     apb_read(ADDR_STATUS, status);
+    frames_completed = 0;
     apb_expect(ADDR_OUT_SIZE, 32'h0FFF_07FF, staged_value(ADDR_OUT_SIZE, 0));
     apb_write(ADDR_RSQ_SHIFT, staged_value(ADDR_RSQ_SHIFT, 0));
     repeat (40) @(posedge clk);
@@ -904,7 +1080,7 @@ module ldc_tb;
     s_axis_tvalid = 1'b0;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
-    $display("frame start offered after release taken in cycle %0d", edges);
+    $display("frame start offered after release taken at clk edge %0d", edges);
     while (apb_busy) @(posedge pclk);
   endtask
 
@@ -938,8 +1114,29 @@ module ldc_tb;
     commit_carried = 1'b1;
   endtask
 
+  // Report the transfers that met a reset between its pin and its synchronized reset. Each stream must
+  // have one on the last edges before the outputs fall, or the runs never tried that case.
+  task automatic report_reset_transfers(input string pin, input string names [3], input bit apb);
+    string line;
+    for (int stream = 0; stream < 3; stream++) begin
+      int late;
+      if (names[stream] == "") continue;
+      line = "";
+      late = 0;
+      for (int edge_number = 1; edge_number <= RESET_EDGES; edge_number++) begin
+        int count;
+        count = apb ? apb_reset_transfers[edge_number]
+              : stream == 0 ? source_reset_transfers[edge_number] : output_reset_transfers[edge_number];
+        line = {line, $sformatf(" %0d", count)};
+        if (edge_number >= 2) late += count;
+      end
+      $display("%0s transfers at edges 1 to %0d after %0s fell:%0s", names[stream], RESET_EDGES, pin, line);
+      if (late == 0) fail($sformatf("no %0s transfer met the edge where the synchronized %0s falls", names[stream], pin));
+    end
+  endtask
+
   task automatic clk_reset_test();
-    for (int attempt = 0; attempt < 3; attempt++) begin
+    for (int attempt = 0; attempt < $size(CLK_RESET_PHASES); attempt++) begin
       fork
         run_case_pass(attempt > 0);
         clk_reset_attempt(attempt);
@@ -947,6 +1144,8 @@ module ldc_tb;
       // Frame starts offered after a release make the writer report stream errors that the case does not model.
       error_check_mask = ERROR_MAP_BITS;
     end
+
+    report_reset_transfers("rst_n", '{"source", "output", ""}, 1'b0);
 
     // The configuration slots return to ENABLE = 0, so any output of this pass comes from the carried commit.
     pending_commit_reset();
@@ -957,6 +1156,7 @@ module ldc_tb;
   task automatic apb_reset_event();
     logic [31:0] value;
     bit withdraw;
+    bit completed;
 
     // With a later frame that has no writes, queue a commit in the second frame for presetn to withdraw.
     withdraw = case_frames > 2 && write_count[2] == 0;
@@ -972,7 +1172,7 @@ module ldc_tb;
     while (apb_busy) @(posedge pclk);
     apb_busy = 1'b1;
 
-    // interrupt an access phase
+    // Assert presetn in an access phase, which still completes on the next edge.
     pclk_drive_point();
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -984,12 +1184,27 @@ module ldc_tb;
     if (apb_pready !== 1'b1) fail("apb_pready not 1 in the access phase");
     presetn = 1'b0;
     $display("presetn asserted in an access phase, %0d pixels into pass %0d", pass_beats, pass_number);
-    #0.01;
-    if (apb_pready !== 1'b0) fail("apb_pready did not fall with presetn");
-    repeat (6) pclk_drive_point();
+    @(posedge pclk);
+    if (apb_pready !== 1'b1) fail("the access phase under way when presetn fell did not complete on the next edge");
+    else if (withdraw && apb_prdata !== staged_value(ADDR_CTRL, 1))
+      fail($sformatf("CTRL read %08h as presetn fell, expected %08h", apb_prdata, staged_value(ADDR_CTRL, 1)));
+
+    // Set up a read on the edge where the synchronized reset falls. Its access phase must not complete.
+    #(DRIVE_SKEW);
+    apb_paddr = ADDR_OUT_SIZE;
+    apb_penable = 1'b0;
+    pclk_drive_point();
+    apb_penable = 1'b1;
+    completed = 1'b0;
+    repeat (6) begin
+      @(posedge pclk);
+      completed |= apb_pready === 1'b1;
+    end
+    $display("access set up at the second pclk edge after presetn fell %0s", completed ? "completed" : "given up");
+    #(DRIVE_SKEW);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    repeat (4) @(posedge pclk);
+    repeat (2) @(posedge pclk);
     #2.2;
     presetn = 1'b1;
 
@@ -1006,12 +1221,140 @@ module ldc_tb;
     replay_config = !withdraw;
   endtask
 
+  // configuration k of commit.hex, staged in full and committed
+  task automatic configure_choice(input int k);
+    logic [31:0] status;
+    wait_commit_idle();
+    for (int i = 0; i < choice_write_count[k]; i++)
+      apb_write(choice_words[choice_write_start[k] + 2 * i][11:0], choice_words[choice_write_start[k] + 2 * i + 1]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_read(ADDR_STATUS, status);
+    if (!status[0]) fail($sformatf("COMMIT_PENDING is 0 after the commit of configuration %0d", k));
+  endtask
+
+  // Send frame 0's source once and return which configuration the output shows, or -1.
+  task automatic choice_frame(input int offset, output int outcome, output int start_edge);
+    bit accepted;
+    longint start;
+
+    choice_alive = '{1'b1, 1'b1};
+    choice_index = 0;
+    choice_seen = -1;
+    choice_active = 1'b1;
+
+    // offer the frame start and count the clk edges to its transfer
+    s_axis_tdata = source_pixel(0, 0, 0);
+    s_axis_tuser = 1'b1;
+    s_axis_tlast = choice_src_w == 1;
+    s_axis_tvalid = 1'b1;
+    start_edge = offset;
+    do begin
+      @(posedge clk);
+      start_edge++;
+    end while (s_axis_tready !== 1'b1 && start_edge < offset + 64);
+    if (s_axis_tready !== 1'b1) fail("sweep frame start never accepted");
+    #(DRIVE_SKEW);
+    s_axis_tvalid = 1'b0;
+
+    // send the rest of the frame
+    for (int row = 0; row < choice_src_h; row++)
+      for (int x = (row == 0) ? 1 : 0; x < choice_src_w; x++)
+        offer_beat(source_pixel(x, row, 0), 1'b0, x == choice_src_w - 1, accepted);
+
+    // wait for the output
+    start = cycle;
+    while (choice_active && cycle - start < STALL_CYCLES) @(posedge clk);
+    if (choice_active) begin
+      fail($sformatf("sweep frame with offset %0d gave %0d output pixels", offset, choice_index));
+      choice_active = 1'b0;
+    end
+    outcome = choice_seen;
+  endtask
+
+  // A frame start close behind presetn with a commit pending takes the running configuration or the
+  // committed one, whole. Sweep the frame start over the clk cycles after the synchronized reset falls.
+  task automatic commit_sweep();
+    localparam int OFFSETS = 13;
+    localparam real PCLK_PHASES [3] = '{0.1, 0.5, 0.9};
+    int running;
+    int outcome;
+    int start_edge;
+    int seen [OFFSETS];
+    logic [31:0] status;
+    bit missed;
+    string line;
+
+    load_choices();
+    $display("commit sweep: %0d x %0d and %0d x %0d outputs of one source frame", choice_out_w[0],
+             choice_pixels[0] / choice_out_w[0], choice_out_w[1], choice_pixels[1] / choice_out_w[1]);
+    configure_choice(0);
+    repeat (COMMIT_SETTLE) clk_drive_point();
+    choice_frame(0, running, start_edge);
+    if (running != 0) fail("the first sweep frame does not show configuration 0");
+
+    missed = 1'b0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      configure_choice(1 - running);
+      repeat (COMMIT_SETTLE) clk_drive_point();
+
+      // read STATUS back to back while presetn falls
+      sweep_reads = 1'b1;
+      fork
+        while (sweep_reads) begin
+          apb_read(ADDR_STATUS, status);
+          if (!apb_abandoned && presetn === 1'b0 && status[0] !== 1'b1)
+            fail("STATUS read during presetn lost COMMIT_PENDING before the reset took effect");
+        end
+      join_none
+      @(posedge pclk);
+      #(PCLK_PHASES[offset % 3] * 5.0);
+      presetn = 1'b0;
+
+      // The synchronized reset falls on the second pclk edge.
+      repeat (2) @(posedge pclk);
+      repeat (offset) @(posedge clk);
+      #(DRIVE_SKEW);
+      fork
+        begin
+          repeat (RESET_HOLD + 2) @(posedge pclk);
+          sweep_reads = 1'b0;
+          while (apb_busy) @(posedge pclk);
+          #2.2;
+          presetn = 1'b1;
+        end
+      join_none
+      choice_frame(offset, outcome, start_edge);
+      seen[offset] = outcome == 1 - running ? 1 : outcome == running ? 0 : -1;
+      $display("commit sweep: frame start at clk edge %0d after the synchronized presetn fell, %0s configuration",
+               start_edge, seen[offset] == 1 ? "committed" : seen[offset] == 0 ? "running" : "no");
+
+      // A frame start before the withdrawal takes the commit, and none after a missed one can take it.
+      if (outcome == running && start_edge <= 3) fail("a frame start before the commit was withdrawn missed it");
+      if (outcome == 1 - running && missed) fail("a frame start took the commit after an earlier one had missed it");
+      missed |= outcome == running;
+      if (outcome >= 0) running = outcome;
+
+      // the register file is back to its reset values
+      while (presetn !== 1'b1) @(posedge pclk);
+      repeat (40) @(posedge pclk);
+      apb_expect(ADDR_STATUS, 32'h1, 32'h0);
+      check_staging(-1);
+    end
+
+    line = "";
+    for (int offset = 0; offset < OFFSETS; offset++) line = {line, $sformatf(" %0d", seen[offset])};
+    $display("commit sweep outcomes by offset (1 = committed, 0 = running):%0s", line);
+    if (!missed) fail("no sweep frame start came after the commit was withdrawn");
+  endtask
+
   task automatic apb_reset_test();
     fork
       run_case_pass(1'b0);
       apb_reset_event();
     join
     if (case_frames == 1) run_case_pass(1'b0);
+    commit_sweep();
+    report_reset_transfers("presetn", '{"APB", "", ""}, 1'b1);
   endtask
 
   // both resets with the bus moving
@@ -1020,8 +1363,6 @@ module ldc_tb;
     @(posedge clk);
     #(0.4 * period_ns);
     rst_n = 1'b0;
-    #0.01;
-    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) fail("stream handshake not 0 with rst_n low");
     repeat (20) @(posedge clk);
     #(0.6 * period_ns);
     rst_n = 1'b1;
@@ -1109,8 +1450,7 @@ module ldc_tb;
     for (int f = 0; f < case_frames; f++) source_beats += sent_rows[f] * src_w[f] + pixel_count[f];
     watchdog_cycles = 200000 + 40 * longint'(source_beats) * (test_name == "reset_clk" ? 4 : 2);
 
-    // Apply the power-on reset as a falling edge, so that the asynchronous clears act before the first clock
-    // edge whatever state the flip-flops start in.
+    // Hold both resets with the clocks running, since the synchronizers sample them.
     #0.05;
     rst_n = 1'b0;
     presetn = 1'b0;
