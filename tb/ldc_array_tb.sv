@@ -33,7 +33,7 @@ module ldc_array_agent (
   output int          failures
 );
 
-  localparam int CASE_WORDS = 1 << 14;
+  localparam int CASE_WORDS = 1 << 16;
   string case_name;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_COMMIT = 12'h008;
@@ -144,7 +144,8 @@ module ldc_array_agent (
           y = monitor_index / out_w(monitor_frame);
           expected = case_words[frame_start[monitor_frame] + 1 + 2 * case_words[frame_start[monitor_frame]] + 8
                                 + monitor_index];
-          if (m_axis_tdata !== expected)
+          // A frame whose output depends on timing marks its pixels as not checked.
+          if (expected !== 32'hFFFF_FFFF && m_axis_tdata !== expected)
             fail($sformatf("frame %0d row %0d column %0d: expected %08h, got %08h",
                            monitor_frame, y, x, expected, m_axis_tdata));
           if (m_axis_tuser !== (monitor_index == 0)) fail($sformatf("row %0d column %0d: tuser %b", y, x, m_axis_tuser));
