@@ -120,7 +120,9 @@
       "+test=array",
       "+test=array +case=random1",
       "+test=array +case=random2",
-      "+test=array +case=clamp"
+      "+test=array +case=clamp",
+      "+test=registers +case=unprobed",
+      "+test=array +case=midframe +ready0=40 +ready3=100"
     ],
     "timescale": "1ns/1ps"
   },

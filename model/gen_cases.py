@@ -441,6 +441,26 @@ def case_lateral():
     return staged([cfg])
 
 
+def case_unprobed():
+    # Frame 0 leaves out the stationary probes of a map whose scale has its
+    # minimum inside each row, so pixels clamp by more than a quarter row and
+    # set ERROR.CLAMP. Frame 1 adds the probes and keeps the bit, since a
+    # clearing commit there could be taken before the read after frame 0.
+    probed = lens(96, 12, 104, 36, k1=(-4096,) * 3, k2=(8192,) * 3, rsq_shift=0, wx=16, cx=160, cy=80,
+                  center_x=[148] * 3, center_y=[86] * 3)
+    settle_rows(probed)
+    probed.clear_errors = 0
+    unprobed = probed.copy()
+    unprobed.clear_errors = 1
+    unprobed.stat_rho0 = [None] * 3
+    unprobed.stat_rho1 = [None] * 3
+    if clamp_moves(unprobed)[0] <= model.CLAMP_TOLERANCE:
+        raise RuntimeError("unprobed map clamps within the tolerance")
+    if clamp_moves(probed)[0] > model.CLAMP_TOLERANCE:
+        raise RuntimeError("probed map clamps beyond the tolerance")
+    return staged([unprobed, probed])
+
+
 def case_array():
     cfg = lens(32, 8, 36, 12, k1=(30000, 24000, 18000))
     cfg.clear_errors = 1
@@ -460,6 +480,7 @@ CASE_BUILDERS = {
     "clamp": case_clamp,
     "commit": case_commit,
     "lateral": case_lateral,
+    "unprobed": case_unprobed,
 }
 
 

@@ -10,6 +10,7 @@ module ldc_array_agent (
   input  logic        start,
   input  int unsigned seed,
   input  int          sink_ready_pct,
+  output logic        presetn,
   output logic [31:0] s_axis_tdata,
   output logic        s_axis_tvalid,
   input  logic        s_axis_tready,
@@ -34,28 +35,41 @@ module ldc_array_agent (
 );
 
   localparam int CASE_WORDS = 1 << 16;
-  string case_name;
+  localparam int MAX_FRAMES = 16;
+  localparam logic [31:0] NOT_CHECKED = 32'hFFFF_FFFF;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_COMMIT = 12'h008;
   localparam logic [11:0] ADDR_ERROR = 12'h080;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h084;
+  localparam int RESET_HOLD = 4;
+  localparam int RESET_EDGES = 3;
+  localparam longint FRAME_LIMIT = 100000;
 
   // Inputs change this long after an edge, because Verilator lets a task's assignment at the edge reach the
   // flip-flops of that same edge.
   localparam real DRIVE_SKEW = 0.1;
 
+  string test_name;
+  string case_name;
   logic [31:0] case_words [CASE_WORDS];
   int frames = 0;
-  int frame = 0;
   int position = 0;
-  int frame_start [8] = '{default: 0};
+  int frame_start [MAX_FRAMES] = '{default: 0};
+  bit frame_done [MAX_FRAMES] = '{default: 1'b0};
   int pixels_checked = 0;
   int frames_completed = 0;
   int monitor_frame = 0;
   int monitor_index = 0;
+  int ready_pct = 100;
+  int status_threads = 0;
+  int pclk_reset_edges = 0;
   int unsigned sink_random = 32'h1357_9BDF;
   int unsigned source_random = 32'h2468_ACE0;
+  int unsigned register_random = 32'h0F1E_2D3C;
   bit checks_on = 1'b0;
+  bit apb_busy = 1'b0;
+  bit apb_abandoned = 1'b0;
+  int apb_allowed_waits = 0;
 
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
@@ -64,6 +78,7 @@ module ldc_array_agent (
   logic previous_last = 1'b0;
 
   initial begin
+    presetn = 1'b1;
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
     s_axis_tuser = 1'b0;
@@ -101,6 +116,24 @@ module ldc_array_agent (
     return {2'b00, red[9:0], green[9:0], blue[9:0]};
   endfunction
 
+  function automatic logic [31:0] staged_mask(input logic [11:0] address);
+    if (address >= 12'h020 && address < 12'h080) begin
+      case (address[4:0])
+        5'h00, 5'h04, 5'h08: return 32'h0000_FFFF;
+        5'h0C: return 32'h0FFF_07FF;
+        5'h10, 5'h14: return 32'h0001_FFFF;
+        default: return 32'h0;
+      endcase
+    end
+    case (address)
+      12'h000: return 32'h0000_0003;
+      12'h00C, 12'h010: return 32'h0FFF_07FF;
+      12'h014, 12'h018: return 32'h07FF_07FF;
+      12'h01C: return 32'h0000_000F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
   // frame header fields after the writes
   function automatic int header(input int f, input int field);
     return case_words[frame_start[f] + 1 + 2 * case_words[frame_start[f]] + field];
@@ -117,12 +150,19 @@ module ldc_array_agent (
   function automatic int next_output_frame(input int from);
     int f;
     f = from;
-    while (f < frames && pixel_count(f) == 0) f++;
+    while (f < frames && pixel_count(f) == 0) begin
+      frame_done[f] = 1'b1;
+      f++;
+    end
     return f;
   endfunction
 
   // sink
-  always @(posedge clk) m_axis_tready <= (xorshift(sink_random) % 100) < sink_ready_pct;
+  always @(posedge clk) begin
+    int unsigned draw;
+    draw = xorshift(sink_random);
+    m_axis_tready <= (draw % 100) < ready_pct;
+  end
 
   // output checker
   always @(posedge clk) begin
@@ -145,15 +185,16 @@ module ldc_array_agent (
           expected = case_words[frame_start[monitor_frame] + 1 + 2 * case_words[frame_start[monitor_frame]] + 8
                                 + monitor_index];
           // A frame whose output depends on timing marks its pixels as not checked.
-          if (expected !== 32'hFFFF_FFFF && m_axis_tdata !== expected)
-            fail($sformatf("frame %0d row %0d column %0d: expected %08h, got %08h",
-                           monitor_frame, y, x, expected, m_axis_tdata));
+          if (expected !== NOT_CHECKED && m_axis_tdata !== expected)
+            fail($sformatf("%0s frame %0d row %0d column %0d: expected %08h, got %08h",
+                           case_name, monitor_frame, y, x, expected, m_axis_tdata));
           if (m_axis_tuser !== (monitor_index == 0)) fail($sformatf("row %0d column %0d: tuser %b", y, x, m_axis_tuser));
           if (m_axis_tlast !== (x == out_w(monitor_frame) - 1))
             fail($sformatf("row %0d column %0d: tlast %b", y, x, m_axis_tlast));
           pixels_checked++;
           monitor_index++;
           if (monitor_index == pixel_count(monitor_frame)) begin
+            frame_done[monitor_frame] = 1'b1;
             monitor_index = 0;
             frames_completed++;
             monitor_frame = next_output_frame(monitor_frame + 1);
@@ -171,52 +212,104 @@ module ldc_array_agent (
 
   // APB
   always @(posedge pclk) begin
+    pclk_reset_edges++;
     if (checks_on && apb_pslverr === 1'b1 && apb_pready !== 1'b1) fail("apb_pslverr without apb_pready");
+    if (checks_on && presetn === 1'b0 && pclk_reset_edges > RESET_EDGES && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b at pclk edge %0d after presetn fell", apb_pready, pclk_reset_edges));
   end
 
+  always @(presetn) pclk_reset_edges = 0;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data);
+                              input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
     int waits;
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
     @(posedge pclk);
     #(DRIVE_SKEW);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = data;
-    apb_pstrb = write ? 4'hF : 4'h0;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? strobe : 4'h0;
     @(posedge pclk);
     #(DRIVE_SKEW);
     apb_penable = 1'b1;
     waits = 0;
     @(posedge pclk);
-    while (apb_pready !== 1'b1 && waits < 32) begin
+    while (apb_pready !== 1'b1 && waits < 32 && !(presetn === 1'b0 && pclk_reset_edges > RESET_EDGES)) begin
       waits++;
       @(posedge pclk);
     end
-    if (waits != 0) fail($sformatf("APB access to %03h took %0d wait states", address, waits));
-    if (apb_pslverr !== 1'b0) fail($sformatf("APB access to %03h refused", address));
+
+    // An access phase that meets the synchronized presetn never completes, so the master gives it up.
+    apb_abandoned = apb_pready !== 1'b1 && presetn === 1'b0;
+    if (apb_abandoned) $display("copy %0d: APB access to %03h given up in presetn", copy, address);
+    else if (waits >= 32) fail($sformatf("APB access to %03h never completed", address));
+    else if (waits > apb_allowed_waits) fail($sformatf("APB access to %03h took %0d wait states", address, waits));
     read_data = apb_prdata;
+    error = apb_abandoned ? 1'b0 : apb_pslverr;
     #(DRIVE_SKEW);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_busy = 1'b0;
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input bit refused = 1'b0);
     logic [31:0] ignored;
-    apb_transfer(1'b1, address, data, ignored);
+    logic error;
+    apb_transfer(1'b1, address, data, strobe, ignored, error);
+    if (!apb_abandoned && error !== refused)
+      fail($sformatf("write of %08h to %03h: pslverr %b, expected %b", data, address, error, refused));
   endtask
 
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, data, error);
+    if (error !== 1'b0) fail($sformatf("read of %03h: pslverr %b", address, error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+  endtask
+
+  // ERROR and FRAME_COUNT are refreshed copies, so wait out the refresh and then read until two reads agree.
   task automatic apb_read_settled(input logic [11:0] address, output logic [31:0] data);
     logic [31:0] again;
     repeat (40) @(posedge pclk);
-    apb_transfer(1'b0, address, 32'h0, data);
+    apb_read(address, data);
     for (int attempt = 0; attempt < 16; attempt++) begin
-      apb_transfer(1'b0, address, 32'h0, again);
+      apb_read(address, again);
       if (again === data) return;
       data = again;
     end
     fail($sformatf("register %03h never read the same twice", address));
+  endtask
+
+  task automatic wait_clk_ready();
+    logic [31:0] status;
+    int attempt;
+    attempt = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      attempt++;
+    end while (!status[1] && attempt < 100);
+    if (!status[1]) fail("STATUS.CLK_READY never rose");
+  endtask
+
+  task automatic wait_commit_idle();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[0]) return;
+    end
+    fail("COMMIT_PENDING stayed 1");
   endtask
 
   // source
@@ -247,73 +340,189 @@ module ldc_array_agent (
     end
   endtask
 
-  initial begin
-    logic [31:0] value;
-    logic [31:0] expected_error;
-    int writes;
-    int settle;
-
-    wait (start);
-    sink_random ^= seed * 32'h85EB_CA6B;
-    source_random ^= seed * 32'h9E37_79B9;
-
-    // load the case file
+  // case loading
+  task automatic load_case();
     foreach (case_words[i]) case_words[i] = 32'hDEAD_BEEF;
-    if (!$value$plusargs("case=%s", case_name)) case_name = "array";
     $readmemh({"tests/cases/", case_name, ".hex"}, case_words);
     if (case_words[0] !== 32'h4C44_4331) fail({"tests/cases/", case_name, ".hex does not start with LDC1"});
     frames = case_words[1];
-    if (frames < 1 || frames > 8) begin
-      fail($sformatf("array.hex has %0d frames", frames));
+    if (frames < 1 || frames > MAX_FRAMES) begin
+      fail($sformatf("%0s.hex has %0d frames", case_name, frames));
       frames = 0;
     end
     position = 2;
     for (int f = 0; f < frames; f++) begin
       frame_start[f] = position;
+      frame_done[f] = 1'b0;
       position += 1 + 2 * case_words[position];
       position += 8 + case_words[position + 7] + 1;
     end
     if (case_words[position] !== 32'h454E_4431) fail({"tests/cases/", case_name, ".hex does not end with END1"});
     monitor_frame = next_output_frame(0);
-    checks_on = 1'b1;
+    monitor_index = 0;
+  endtask
 
-    for (frame = 0; frame < frames; frame++) begin
+  // Wait for a frame's output, then compare ERROR with the case.
+  task automatic check_frame(input int f);
+    logic [31:0] value;
+    logic [31:0] expected_error;
+    longint waited;
+    waited = 0;
+    while (!frame_done[f] && waited < FRAME_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!frame_done[f]) begin
+      fail($sformatf("%0s frame %0d stopped at pixel %0d", case_name, f, monitor_index));
+      return;
+    end
+    expected_error = header(f, 8 + pixel_count(f));
+    if (expected_error != NOT_CHECKED) begin
+      apb_read_settled(ADDR_ERROR, value);
+      if (value[5:0] !== expected_error[5:0])
+        fail($sformatf("%0s frame %0d: ERROR %02h, expected %02h", case_name, f, value[5:0], expected_error[5:0]));
+    end
+  endtask
+
+  // run every frame of the case
+  task automatic run_case();
+    logic [31:0] value;
+    int writes;
+
+    load_case();
+    checks_on = 1'b1;
+    $display("copy %0d: case %0s, %0d frames, sink ready %0d%%", copy, case_name, frames, ready_pct);
+    for (int frame = 0; frame < frames; frame++) begin
       // configure and commit
       writes = case_words[frame_start[frame]];
       if (writes > 0) begin
+        wait_commit_idle();
         for (int i = 0; i < writes; i++)
           apb_write(case_words[frame_start[frame] + 1 + 2 * i][11:0], case_words[frame_start[frame] + 2 + 2 * i]);
         apb_write(ADDR_COMMIT, 32'h1);
-        apb_transfer(1'b0, ADDR_STATUS, 32'h0, value);
+        apb_read(ADDR_STATUS, value);
         if (!value[0]) fail("COMMIT_PENDING is 0 after the commit");
         repeat (12) @(posedge clk);
       end
 
-      // send the frame and judge its results
+      // A frame cut short by the next frame start ends only after it, so judge it in the background.
       $display("copy %0d: frame %0d", copy, frame);
       send_frame(frame);
-      settle = 0;
-      while (monitor_frame <= frame && monitor_frame < frames && settle < 100000) begin
-        @(posedge clk);
-        settle++;
-      end
-      if (monitor_frame <= frame && monitor_frame < frames)
-        fail($sformatf("frame %0d stopped at pixel %0d", frame, monitor_index));
-      expected_error = header(frame, 8 + pixel_count(frame));
-      if (expected_error != 32'hFFFF_FFFF) begin
-        apb_read_settled(ADDR_ERROR, value);
-        if (value[5:0] !== expected_error[5:0])
-          fail($sformatf("frame %0d: ERROR %02h, expected %02h", frame, value[5:0], expected_error[5:0]));
+      if (header(frame, 2) >= header(frame, 1)) check_frame(frame);
+      else begin
+        status_threads++;
+        fork
+          automatic int given_up = frame;
+          begin
+            check_frame(given_up);
+            status_threads--;
+          end
+        join_none
       end
     end
+    while (status_threads > 0) @(posedge clk);
 
     // check the frame count
     repeat (200) @(posedge clk);
+    if (monitor_frame < frames) fail($sformatf("output stopped in frame %0d at pixel %0d", monitor_frame, monitor_index));
     apb_read_settled(ADDR_FRAME_COUNT, value);
     if (value[15:0] != 16'(frames_completed))
       fail($sformatf("FRAME_COUNT %0d, expected %0d", value[15:0], frames_completed));
     if (pixels_checked == 0) fail("no output pixel was compared");
     $display("copy %0d: %0d pixels compared, %0d frames", copy, pixels_checked, frames_completed);
+  endtask
+
+  // register file
+  logic [31:0] staged_model [32];
+
+  task automatic check_staging();
+    for (int word = 0; word < 32; word++)
+      if (staged_mask(12'(4 * word)) != 0) apb_expect(12'(4 * word), staged_mask(12'(4 * word)), staged_model[word]);
+  endtask
+
+  task automatic register_test();
+    logic [31:0] data;
+    logic [31:0] bytes;
+    logic [3:0] strobe;
+    logic [11:0] address;
+
+    wait_clk_ready();
+    apb_expect(ADDR_STATUS, 32'h3, 32'h2);
+    foreach (staged_model[i]) staged_model[i] = 32'h0;
+    check_staging();
+    apb_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(ADDR_ERROR, 32'h3F, 32'h0);
+    apb_expect(ADDR_FRAME_COUNT, 32'hFFFF, 32'h0);
+
+    // write every staged register with random data and strobes
+    for (int round = 0; round < 4; round++) begin
+      for (int word = 0; word < 32; word++) begin
+        address = 12'(4 * word);
+        if (staged_mask(address) == 0) continue;
+        data = xorshift(register_random);
+        strobe = round == 0 ? 4'hF : 4'(xorshift(register_random));
+        apb_write(address, data, strobe);
+        for (int i = 0; i < 4; i++) bytes[8 * i +: 8] = {8{strobe[i]}};
+        staged_model[word] = ((staged_model[word] & ~bytes) | (data & bytes)) & staged_mask(address);
+      end
+      check_staging();
+    end
+
+    // refused writes change nothing
+    apb_write(12'h038, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(12'h07C, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(12'h100, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(12'hFFC, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(ADDR_ERROR, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    apb_expect(ADDR_STATUS, 32'h1, 32'h0);
+    check_staging();
+
+    // staging writes are refused while a commit waits for its frame start
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_expect(ADDR_STATUS, 32'h3, 32'h3);
+    for (int word = 0; word < 32; word++) begin
+      address = 12'(4 * word);
+      if (staged_mask(address) != 0) apb_write(address, ~staged_model[word], 4'hF, 1'b1);
+    end
+    apb_write(ADDR_COMMIT, 32'h1);
+    check_staging();
+    apb_expect(ADDR_STATUS, 32'h1, 32'h1);
+
+    // presetn withdraws the commit and clears the staging registers
+    while (apb_busy) @(posedge pclk);
+    @(posedge pclk);
+    #(1.7 + 0.8 * copy);
+    presetn = 1'b0;
+    repeat (RESET_HOLD + 2) @(posedge pclk);
+    #(2.2);
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    apb_allowed_waits = 4;
+    apb_expect(ADDR_STATUS, 32'h1, 32'h0);
+    apb_allowed_waits = 0;
+    foreach (staged_model[i]) staged_model[i] = 32'h0;
+    check_staging();
+    wait_clk_ready();
+    apb_expect(ADDR_STATUS, 32'h3, 32'h2);
+    $display("copy %0d: registers checked", copy);
+  endtask
+
+  initial begin
+    wait (start);
+    sink_random ^= seed * 32'h85EB_CA6B;
+    source_random ^= seed * 32'h9E37_79B9;
+    register_random ^= seed * 32'hC2B2_AE35;
+    ready_pct = sink_ready_pct;
+    void'($value$plusargs($sformatf("ready%0d=%%d", copy), ready_pct));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "array";
+    if (!$value$plusargs($sformatf("case%0d=%%s", copy), case_name))
+      if (!$value$plusargs("case=%s", case_name)) case_name = "array";
+
+    checks_on = 1'b1;
+    if (test_name == "registers") register_test();
+    run_case();
     done = 1'b1;
   end
 
@@ -327,11 +536,12 @@ module ldc_array_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   logic start = 1'b0;
-  int unsigned tbus_random = 32'hCAFE_0123;
+  int unsigned tbus_random = 32'h0;
   logic [31:0] tbus_in = '0;
   logic [31:0] tbus_out;
   logic [31:0] tbus_history [4] = '{default: '0};
   int tbus_edges = 0;
+  int tbus_changes = 0;
   int tbus_failures = 0;
   int edge_failures = 0;
   bit edge_checks = 1'b0;
@@ -359,6 +569,7 @@ module ldc_array_tb;
   logic apb_pready [4];
   logic apb_pslverr [4];
   logic [15:0] scan_out [4];
+  logic copy_presetn [4];
   bit done [4];
   int failures [4];
 
@@ -368,7 +579,7 @@ module ldc_array_tb;
     .clk_0           (clk),
     .rst_n_0         (rst_n),
     .pclk_0          (pclk),
-    .presetn_0       (presetn),
+    .presetn_0       (presetn & copy_presetn[0]),
     .s_axis_tdata_0  (s_axis_tdata[0]),
     .s_axis_tvalid_0 (s_axis_tvalid[0]),
     .s_axis_tready_0 (s_axis_tready[0]),
@@ -395,7 +606,7 @@ module ldc_array_tb;
     .clk_1           (clk),
     .rst_n_1         (rst_n),
     .pclk_1          (pclk),
-    .presetn_1       (presetn),
+    .presetn_1       (presetn & copy_presetn[1]),
     .s_axis_tdata_1  (s_axis_tdata[1]),
     .s_axis_tvalid_1 (s_axis_tvalid[1]),
     .s_axis_tready_1 (s_axis_tready[1]),
@@ -422,7 +633,7 @@ module ldc_array_tb;
     .clk_2           (clk),
     .rst_n_2         (rst_n),
     .pclk_2          (pclk),
-    .presetn_2       (presetn),
+    .presetn_2       (presetn & copy_presetn[2]),
     .s_axis_tdata_2  (s_axis_tdata[2]),
     .s_axis_tvalid_2 (s_axis_tvalid[2]),
     .s_axis_tready_2 (s_axis_tready[2]),
@@ -449,7 +660,7 @@ module ldc_array_tb;
     .clk_3           (clk),
     .rst_n_3         (rst_n),
     .pclk_3          (pclk),
-    .presetn_3       (presetn),
+    .presetn_3       (presetn & copy_presetn[3]),
     .s_axis_tdata_3  (s_axis_tdata[3]),
     .s_axis_tvalid_3 (s_axis_tvalid[3]),
     .s_axis_tready_3 (s_axis_tready[3]),
@@ -484,6 +695,7 @@ module ldc_array_tb;
       .start          (start),
       .seed           (32'(i + 1)),
       .sink_ready_pct (100 - 20 * i),
+      .presetn        (copy_presetn[i]),
       .s_axis_tdata   (s_axis_tdata[i]),
       .s_axis_tvalid  (s_axis_tvalid[i]),
       .s_axis_tready  (s_axis_tready[i]),
@@ -536,7 +748,11 @@ module ldc_array_tb;
     tbus_history[1] = tbus_history[0];
     tbus_history[0] = tbus_in;
     if (tbus_edges < 5) tbus_edges++;
-    tbus_in <= xorshift(tbus_random);
+    tbus_random ^= tbus_random << 13;
+    tbus_random ^= tbus_random >> 17;
+    tbus_random ^= tbus_random << 5;
+    if (tbus_random !== tbus_in) tbus_changes++;
+    tbus_in <= tbus_random;
   end
 
   always @(negedge clk) begin
@@ -546,25 +762,19 @@ module ldc_array_tb;
     end
   end
 
-  function automatic int unsigned xorshift(inout int unsigned state);
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return state;
-  endfunction
-
   initial begin
     int total;
     string test_name;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "array";
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (test_name != "array") begin
+    tbus_random = 32'hCAFE_0123;
+    if (test_name != "array" && test_name != "registers") begin
       $display("ERROR: unknown test %0s", test_name);
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test array, clk period %0.3f ns", period_ns);
+    $display("test %0s, clk period %0.3f ns", test_name, period_ns);
     // The generators note each rising edge before any flip-flop of that edge runs.
     fork
       forever begin
@@ -597,11 +807,25 @@ module ldc_array_tb;
     start = 1'b1;
 
     wait (done[0] && done[1] && done[2] && done[3]);
+    // A bus that never moves checks nothing.
+    $display("timing bus: %0d changes of tbus_in", tbus_changes);
+    if (tbus_changes < 100) begin
+      tbus_failures++;
+      $display("ERROR: tbus_in changed only %0d times", tbus_changes);
+    end
     total = tbus_failures + edge_failures;
     for (int i = 0; i < 4; i++) total += failures[i];
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total);
     $finish;
+  end
+
+  // stop a run that has already failed
+  always @(posedge clk) begin
+    if (failures[0] + failures[1] + failures[2] + failures[3] + tbus_failures + edge_failures >= 20) begin
+      $display("BENCH FAIL (stopped after 20 errors)");
+      $finish;
+    end
   end
 
   initial begin
