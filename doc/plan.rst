@@ -598,8 +598,10 @@ edge, and the output stream on the south edge. Signals route on M1 to M7.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails, sparse M5, M6 and M7 straps (M5 also across
-each SRAM's M4 supply rows), and M8 and M9 straps over the whole block. The M8
+The grid uses M1 and M2 rails, M5 and M6 straps 10 um apart for each net, M7
+straps 20 um apart (M5 also across each SRAM's M4 supply rows), and M8 and M9
+straps 30 um apart over the whole block. At a 20 um pitch the thin M5 straps
+and the rails between them gave most of the drop at the worst cells. The M8
 straps run edge to edge, so abutted copies join their rails, and the chip feeds
 the grid from its bump points on M9. The static drop limit of 3% per rail is
 shared between the levels: 2.5% within ``ldc`` and 0.5% within ``ldc_array``.
