@@ -85,3 +85,12 @@ Runs
      - none
      - not finished
      - 1223.6 x 205.5 um die, four copies
+   * - 009-reviewed-rtl-signoff
+     - ff2088a (RTL of cf5f11a, M5 and M6 straps 10 um apart)
+     - final, GDS, whole sign-off: SIGNOFF PASS
+     - +57.2 (SS, sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - none
+     - 0 (router and drc)
+     - 12,191 cells and 22,344 SRAM, 57.2% utilization
