@@ -872,23 +872,31 @@ module ldc_sched
     end
   end
 
+  // Arm the checks once a reset has acted, because every register, the reset synchronizer's too,
+  // can start with any value. Nothing but the checks reads this flag.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) checks_armed <= 1'b1;
+  end
+
   for (genvar row = 0; row < COLOR_ROWS; row++) begin : g_row_checks
     logic [COLOR_ROWS-1:0] fills;
     assign fills = grant & {read_members[5][row], read_members[4][row], read_members[3][row],
                             read_members[2][row], read_members[1][row], read_members[0][row]};
 
-    a_one_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_one_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (fills & (fills - 1'b1)) == '0);
 
-    a_fill_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_fill_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !fill_valid[row] || entry_waiting[row][fill_pointer[row]]);
 
-    a_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       pending[row] == |(read_valid & {read_members[5][row], read_members[4][row], read_members[3][row],
                                       read_members[2][row], read_members[1][row], read_members[0][row]}));
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      a_fill_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_fill_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         entry_wait[row][entry] < 11'(FILL_BOUND));
     end
   end
@@ -902,20 +910,20 @@ module ldc_sched
       commands[COLOR_ROWS] = write_command[bank];
     end
 
-    a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (commands & (commands - 1'b1)) == '0);
   end
 
-  a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(advance && !retire && (queue_count == COUNT_W'(LOOKAHEAD))));
 
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(fifo_push && !fifo_pop && (fifo_count == FIFO_COUNT_W'(FIFO_DEPTH))));
 
-  a_queue_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_queue_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     queue_count == COUNT_W'(fifo_count) + COUNT_W'(head_valid));
 
-  a_post_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_post_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (post & read_valid) == '0);
 
 endmodule
