@@ -626,7 +626,9 @@ One such change followed, at commit cf5f11a, for items R15 to R17 of the
 second review (doc/design_review.rst): the resets are sampled for assertion
 too, the staging words outlast a withdrawn commit, and an output row waits
 for at most 16 rows. The outline stayed as frozen, since the floorplan keeps
-the frozen core.
+the frozen core. At commit 119ffcc the scheduler's assertions were armed only
+once a reset has acted, because the registered reset can start at 1 in a
+simulation from a random start; the netlist did not change.
 
 
 Test

@@ -94,3 +94,12 @@ Runs
      - none
      - 0 (router and drc)
      - 12,191 cells and 22,344 SRAM, 57.2% utilization
+   * - 010-array-signoff
+     - 119ffcc, array from run 009 with port stubs
+     - array whole sign-off: SIGNOFF OPEN (three tool rows in signoff/pending)
+     - -102 at the array's tbus_out port (SS, tool row); +454 between copies
+     - 
+     - -175 at the array's tbus_in port (SS, tool row); +114 between copies (FF)
+     - none
+     - 0 (drc)
+     - 1225.6 x 207.5 um die, four copies

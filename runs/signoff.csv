@@ -14,3 +14,16 @@ ldc,setup_slack_ns,0.057203
 ldc,synth_cells,53682
 ldc,timed_endpoints,68069
 ldc,wire_length_um,731102
+ldc_array,cell_area_um2,0
+ldc_array,core_area_um2,254284
+ldc_array,die_area_um2,254284
+ldc_array,excepted_endpoints,32
+ldc_array,exceptions,8
+ldc_array,hold_slack_ns,-0.175043
+ldc_array,max_delays_ns,1
+ldc_array,period_ns,1
+ldc_array,power_mw,148.719
+ldc_array,setup_slack_ns,-0.10245
+ldc_array,synth_cells,0
+ldc_array,timed_endpoints,1784
+ldc_array,wire_length_um,854.368
