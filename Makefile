@@ -103,7 +103,7 @@ check-floorplan: $(BUILD)/gpl/$(TOP).odb
 ci-flow: check-floorplan
 
 ci-equivalence: $(BUILD)/gpl/$(TOP).odb
-	$(call EQUIVALENCE,$(FILE_LIST),$(BUILD)/synth/stages,$(BUILD)/gpl/$(TOP).v,$(BUILD)/eqcheck)
+	$(call EQUIVALENCE,$(FILE_LIST),$(BUILD)/synth/stages,$(BUILD)/gpl/$(TOP).v,$(BUILD)/equivalence)
 
 # Continuous integration: model, benches, flow through global placement, equivalence, early sign-off
 SIGNOFF_OUT := build/signoff
