@@ -8,7 +8,7 @@ THREADS ?= 8
 SYNTHESIZE = $(GATESYN) tools/synth.tcl $(1) $(2) $(THREADS)
 
 # The router: one flow script, with the build folder in the environment
-ROUTER = LDC_BUILD=$(BUILD) LDC_THREADS=$(THREADS) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1)
+ROUTER = LDC_BUILD=$(BUILD) LDC_THREADS=$(THREADS) LDC_TIMING_HOOK=tools/timing.tcl $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1)
 
 # Equivalence check: file list, synthesis stages, netlist, work folder
 EQUIVALENCE = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(THREADS) $(SLOW_LIBS)
