@@ -90,3 +90,9 @@ min = 0.5
 [[goal]]
 figure = "bench_shared_pixels_per_cycle"
 min = 0.99
+
+# Outline fixed at RTL freeze: 3:2, sized for 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 62850
+max = 62860
