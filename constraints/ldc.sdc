@@ -80,13 +80,13 @@ set_input_delay {*}$outside_pclk -min 0 -add_delay $test_controls
 
 # Resets
 # Both resets are asynchronous to the clocks and enter only the first stage of a synchronizer in their own domain.
-# The input delays give that stage a timed arrival, so the maximum delay (1000 ps, one clk period) bounds it, and its hold check is
-# kept like any other input's.
+# They are still given the budget of any other input, so the path into that stage is bounded by an ordinary setup
+# and hold check that the timing views carry as it is. A bound that ignored clock latency could not be carried by
+# a Liberty arc, and the views would then time these pins apart from the block.
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside_pclk -max 500 [get_ports presetn]
 set_input_delay {*}$outside_pclk -min 0 [get_ports presetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
 
 # Clock domain crossings
 # The commit request, acknowledge and status cross between the asynchronous clk and pclk through two-stage

@@ -3,8 +3,8 @@
 # The tester shifts with the scan enable high and both domains held out of reset by test mode.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
-# The tester also holds both reset pins inactive while it shifts, since a 1.0 ns bound on them cannot stand
-# beside the tester's 4.0 ns input budget.
+# The tester also holds both reset pins inactive while it shifts, because test mode holds both domains out of
+# reset and a reset pulse would only reach the synchronizers.
 set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Clocks

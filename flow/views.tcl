@@ -69,6 +69,9 @@ if {$stage in {final eco drt}} {
 }
 read_spef $spef
 
+# Time as the sign-off timer does
+source $::env(LDC_TIMING_HOOK)
+
 # Constrain with propagated clocks
 set ::clock_tree_built 1
 read_sdc constraints/ldc_views.sdc

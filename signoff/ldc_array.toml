@@ -53,7 +53,7 @@ reason = "each copy's reset pins, asserted asynchronously and released through t
 scheme = "other"
 from = ["rst_n_*", "presetn_*"]
 modes = ["shift"]
-reason = "in shift mode each reset pin reaches only its copy's synchronizer clears, whose output test mode holds inactive"
+reason = "in shift mode each reset pin reaches only the first stage of its copy's synchronizers, whose output test mode holds inactive"
 
 [[crossing]]
 scheme = "static"
