@@ -195,7 +195,7 @@ VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)
 
 .PHONY: views compare-views array array-flat check-array-rtl
 
-$(VIEW_BUILD)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl
+$(VIEW_BUILD)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/lef_keepout.py
 	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
 	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=none $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_lef.log
 
