@@ -239,13 +239,19 @@ check-array-rtl: $(ARRAY_BUILD)/final/$(ARRAY).odb
 	python3 flow/compare_netlists.py --top $(ARRAY) --cell $(TOP) $(ARRAY_BUILD)/final/$(ARRAY).rtl.v \
 	    $(ARRAY_BUILD)/final/$(ARRAY).v
 
-# Flat timing of the timing bus between copies against the array's Liberty timing
+# Flat timing of the whole array in both modes, and of the timing bus against the array's Liberty timing.
+# Each run is named side:mode, and runs at SS for setup and at FF for hold.
 FLAT_WORK := $(ARRAY_BUILD)/flat
+FLAT_HANDOFF := $(HANDOFF)
+FLAT_RUNS := flat:func flat:shift views:func
 
 array-flat: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LIBS)
 	rm -rf $(FLAT_WORK)
 	mkdir -p $(FLAT_WORK)
-	for side in flat views; do for corner in SS FF; do \
-	    FLAT_SIDE=$$side FLAT_CORNER=$$corner FLAT_WORK=$(FLAT_WORK) FLAT_HANDOFF=$(HANDOFF) ARRAY_BUILD=$(ARRAY_BUILD) \
-	    $(call ROUTER,flow/flat_timing.tcl) 2>&1 | tee $(FLAT_WORK)/$${side}_$$corner.log; done; done
-	FLAT_SIDE=compare FLAT_WORK=$(FLAT_WORK) tclsh flow/flat_timing.tcl
+	for corner in SS FF; do for run in $(FLAT_RUNS); do \
+	    side=$${run%:*}; mode=$${run#*:}; echo "array-flat: $$side $$mode $$corner"; \
+	    FLAT_SIDE=$$side FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(FLAT_WORK) FLAT_HANDOFF=$(FLAT_HANDOFF) \
+	    ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/flat_timing.tcl) 2>&1 | tee $(FLAT_WORK)/$${side}_$${mode}_$$corner.log; \
+	done; done
+	FLAT_SIDE=compare FLAT_WORK=$(FLAT_WORK) tclsh flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/compare.log
+
