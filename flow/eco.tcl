@@ -18,7 +18,7 @@ set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" $setup $hold $slews $loads]
 
-set clean [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0}]
+set clean [expr {$setup >= 0 && $hold >= $eco_hold_target && $slews == 0 && $loads == 0}]
 if {$clean} {
     puts "eco: nothing to repair"
 } else {

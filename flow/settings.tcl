@@ -111,6 +111,8 @@ set sram_clock_pin clk
 # Distance from an SRAM clock pin into the channel for its own clock buffer
 set sram_clock_offset 3.0
 set cts_hold_margin 10
+# The routed block is repaired again where hold is under this, so that the chip keeps some hold inside each copy.
+set eco_hold_target 5
 
 # Global route
 set grt_adjustment 0.3
