@@ -255,3 +255,32 @@ array-flat: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LIBS)
 	done; done
 	FLAT_SIDE=compare FLAT_WORK=$(FLAT_WORK) tclsh flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/compare.log
 
+# Hand-off folder for chip integration, with a manifest of checksums
+HANDOFF_DIR := build/handoff
+HANDOFF_MODES := func shift
+
+.PHONY: handoff signoff
+
+$(BUILD)/handoff/$(TOP)_%_mode.sdc: $(BUILD)/final/$(TOP).odb flow/handoff.tcl constraints/ldc.sdc constraints/ldc_%.sdc $(VIEW_LIBS)
+	HANDOFF_MODE=$* HANDOFF_OUT=$@ $(call ROUTER,flow/handoff.tcl) 2>&1 | tee $(BUILD)/handoff/$*_mode.log
+	$(call CHECK_SDC_LOG,$(BUILD)/handoff/$*_mode.log)
+
+handoff: $(BUILD)/final/$(TOP).gds $(addprefix views/,$(VIEW_FILES)) $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(TOP)_$(mode)_mode.sdc)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/final/$(TOP).gds views/$(TOP).lef $(VIEW_LIBS) $(BUILD)/handoff/$(TOP).v $(HANDOFF_DIR)/
+	for corner in SS TT FF; do \
+	    cp $(BUILD)/handoff/$(TOP)_$$corner.spef $(HANDOFF_DIR)/; \
+	    cp $(BUILD)/handoff/$(TOP)_$$corner.sdc $(HANDOFF_DIR)/$(TOP)_views_$$(echo $$corner | tr A-Z a-z).sdc; \
+	done
+	for mode in $(HANDOFF_MODES); do cp $(BUILD)/handoff/$(TOP)_$${mode}_mode.sdc $(HANDOFF_DIR)/$(TOP)_$$mode.sdc; done
+	cp model/ldc_model.py $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR), checksums in MANIFEST.sha256"
+
+# Whole sign-off of both levels from the sources: layout, the sign-off of the block and of the array, and the
+# project's own checks. The block's sign-off takes SIGNOFF_JOBS cores, and the own checks run beside it.
+SIGNOFF_JOBS ?= 10
+
+signoff:
+	MAKE="$(MAKE)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
