@@ -1,91 +1,335 @@
 Integration notes
 =================
 
-``ldc`` is a hard macro for the display subsystem, which places four copies
-in a row as ``ldc_array``. This page tells you what the macro needs from the
-chip and what its views assume. The ports and their behaviour are in
-doc/interface.rst.
+``ldc`` is a hard macro of 305.91 x 205.47 um on ASAP7. Its pixel pipeline
+runs at 1.0 GHz on ``clk`` and its register port at 200 MHz on ``pclk``. The
+display subsystem places four copies in a row as ``ldc_array``, and the
+display timing bus passes from each copy to the next across their shared
+edge. The ports and their behaviour are described in "Interface of the ldc
+block".
 
 
-Views
------
+Hand-off files
+--------------
 
-``make views`` writes the views from the final layout of the block.
+``make handoff`` builds the files below from a clean checkout into
+build/handoff/.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - Abstract
-     - views/ldc.lef
-     - signal pins on their layers, obstructions over the whole block, VDD
-       and VSS pins along every M8 and M9 strap
-   * - Timing
-     - views/ldc_ss.lib, views/ldc_tt.lib, views/ldc_ff.lib
-     - one corner per file, each written in a session with only that corner
-       loaded, from constraints/ldc_views.sdc, with propagated clocks and
-       extracted parasitics, so every arc carries the clock insertion delay
-   * - Layout
-     - build/ldc/final/ldc.gds
-     - the kit's cell layouts and the SRAM abstracts merged in
-   * - Netlist, parasitics, constraints
-     - build/ldc/handoff/
-     - ``ldc.v``, ``ldc_SS.spef``, ``ldc_TT.spef``, ``ldc_FF.spef`` and the
-       constraints per corner
+   * - File
+     - Made by
+     - Contents
+   * - ``ldc.gds``
+     - ``make final`` (flow/gds.py)
+     - routed layout with the kit's cell layouts and the SRAM abstracts
+       merged in
+   * - ``ldc.lef``
+     - ``make views`` (flow/views.tcl)
+     - abstract: signal pins, obstructions over the whole block but the
+       process monitor keep-out, and VDD and VSS pins along each M8 and M9
+       strap
+   * - ``ldc_ss.lib``, ``ldc_tt.lib``, ``ldc_ff.lib``
+     - ``make views`` (flow/views.tcl)
+     - timing views, one corner each, written with propagated clocks and
+       extracted parasitics, so each arc includes the clock insertion delay
+   * - ``ldc.v``
+     - ``make views`` (flow/views.tcl)
+     - final netlist of the routed block
+   * - ``ldc_SS.spef``, ``ldc_TT.spef``, ``ldc_FF.spef``
+     - ``make views`` (flow/views.tcl)
+     - parasitics of the routed block
+   * - ``ldc_func.sdc``, ``ldc_shift.sdc``
+     - ``make handoff`` (flow/handoff.tcl), from constraints/ldc_func.sdc
+       and constraints/ldc_shift.sdc with constraints/ldc.sdc
+     - the block's constraints in functional and shift mode, as signed off,
+       written out by the timer on the final layout so that they need no
+       other file
+   * - ``ldc_views_ss.sdc``, ``ldc_views_tt.sdc``, ``ldc_views_ff.sdc``
+     - ``make views`` (flow/views.tcl), from constraints/ldc_views.sdc
+     - the constraints that each timing view was written from, as the timer
+       read them
+   * - ``ldc_model.py``
+     - model/ldc_model.py
+     - bit-exact reference model of the streams, which needs only Python 3
+   * - ``MANIFEST.sha256``
+     - ``make handoff``
+     - SHA-256 checksum of every other file in the folder
 
-The timing views leave out on-chip variation. Apply the derates of the
-chip's own constraints at the top, as constraints/ldc_array.sdc does. The
-constraints used for the views have no driving cell on the clock ports,
-because it would add about 25 ps to every arc and move the views away from
-the signed-off timing of the block.
+The views and constraints rest on these assumptions:
+
+- Each input except the clocks is driven by ``BUFx4_ASAP7_75t_L`` and each
+  output is loaded with 10 fF.
+- The clock pins have no driving cell in the views' constraints, because
+  the driver's delay (about 25 ps) would be added to all arcs of the views.
+  The signed-off constraints drive ``clk`` and ``pclk`` with the same buffer
+  as the other inputs.
+- The timing views carry the block's on-chip variation. They were written
+  with its 5% derates (10% on the SRAMs), and a view written without them
+  gives ``apb_paddr[4]`` a setup time 40.8 ps lower (runs/012). Do not derate
+  the copies' arcs again at the top.
+- Port budgets count from the mean clock arrival at the copy's registers,
+  not from its clock pin. The views' arcs already include the insertion
+  delay, so you can time the copies from their clock pins.
+- The kit has a single set of extraction rules, so the three SPEF files carry
+  the same nominal wire RC. Each file is named after the cell corner it is
+  used with. Scale the RC at the chip if your corners need it.
 
 
-Placement in the array
-----------------------
+Placement
+---------
 
 Place the copies side by side in R0 with no channel, copy 0 at the west.
-The timing-bus pins sit on M6 at identical offsets on the west and east
-edges, so each copy's ``tbus_out`` meets the next copy's ``tbus_in`` at the
-shared edge. Every other signal pin is on the north or south edge and
-becomes a port of the array at the same place, with the copy index as a
-suffix (``s_axis_tdata_2``). flow/array.tcl builds the array this way from
-the abstract and the layout.
+flow/array.tcl builds ``ldc_array`` this way from the abstract and the GDS,
+and checks that the timing-bus pins meet across each shared edge.
 
-The M8 straps run from edge to edge, so abutted copies join their supply
-rails. Feed the grid from the chip's bump points on M9. The static drop
-budget of 3% per rail is shared: 2.5% within the block and 0.5% within the
-array.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (from the block's origin)
+   * - ``tbus_in[31:0]``
+     - west
+     - M6
+     - ``tbus_in[31]`` at y = 94.528 um up to ``tbus_in[0]`` at
+       y = 110.400 um, 0.512 um pitch, each pin 0.070 um deep and 0.032 um
+       wide
+   * - ``tbus_out[31:0]``
+     - east
+     - M6
+     - the same y offsets as ``tbus_in``, bit for bit
+   * - source stream, clocks, resets, test ports, register port
+     - north
+     - M5
+     - x = 112.032 to 203.040 um, 0.576 um pitch
+   * - output stream
+     - south
+     - M5
+     - x = 142.560 to 162.720 um, 0.576 um pitch
+
+Each copy's ``tbus_out`` meets the next copy's ``tbus_in`` at the shared edge,
+so the bus needs no routing. The north and south pins become ports of the
+array at the same places, with the copy index as a suffix
+(``s_axis_tdata_2``). In ``ldc_array`` each such port stands 1 um outside
+its copy's pin, joined to it by a stub of the pin's layer.
+
+A 20 x 20 um keep-out for the process monitor sits in the northeast corner of
+the core, from (283.75, 183.31) to (303.75, 203.31) um. It holds no cell and
+no wire on M1 to M7. The abstract leaves M1 to M7 and the implant layers open
+from the keep-out to the north and east edges of the block, so you can place
+the monitor there and reach it from outside the copy. The VSS strap on M8 at
+y = 188.86 to 190.46 um crosses it, and the M8 and M9 obstructions stay.
+``make views`` checks that no wire, via or pin of the block lies in the
+opening before it writes the abstract.
 
 
-Clocks and timing
------------------
+Clocks
+------
 
-Each copy has its own ``clk``, ``pclk``, ``rst_n`` and ``presetn`` pins.
-Drive the four ``clk`` pins from one source with matched arrival, because a
-pair of abutted copies leaves 100 ps of the 1,000 ps period for the
-difference between their clocks. The block's own tree adds its insertion
-delay behind the pin, and the timing views carry it.
+Each copy has separate ``clk`` and ``pclk`` pins. The copy's clock tree adds
+its insertion delay behind each pin, and the views carry it. The table gives
+the earliest and latest register arrival after the pin for a 0 ps transition
+at the pin, as the views' clock tree tables state them (``make views`` at
+commit 83748cd, on run 009's layout).
 
-The timing views model the timing bus between copies within their 10 ps
-agreement, but flat timing of the array, with each copy's netlist and
-parasitics, is the judge for hold between copies. ``make array-flat``
-compares the two.
+.. list-table::
+   :header-rows: 1
 
-The resets are asynchronous. Each is released through a two-stage
-synchronizer inside the block, so you only need to bound its delay to the
-pin. ``apb_pready`` and ``apb_pslverr`` fall with ``presetn``, and
-``s_axis_tready`` and ``m_axis_tvalid`` with ``rst_n``, through the
-synchronizer's asynchronous clear. That path from the reset pin to the
-output pin is not timed.
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``pclk`` earliest
+     - ``pclk`` latest
+   * - SS
+     - 199.4 ps
+     - 258.5 ps
+     - 98.6 ps
+     - 116.2 ps
+   * - TT
+     - 154.5 ps
+     - 203.2 ps
+     - 75.4 ps
+     - 89.5 ps
+   * - FF
+     - 131.2 ps
+     - 174.2 ps
+     - 63.0 ps
+     - 75.7 ps
+
+Drive the four ``clk`` pins from one source and balance your tree to the pins,
+not to the registers, since the copies have identical trees inside. The arrival
+at the ``clk`` pins of two abutted copies may differ by at most 100 ps,
+because the timing bus spends 550 + 550 ps of the 1,000 ps period outside
+the two copies. The ``pclk`` pins need no matching between copies, since no
+``pclk`` path runs from one copy to another.
+
+``make array-flat`` reports the timing bus between copies with the next
+copy's ``clk`` 100 ps early and 100 ps late.
 
 
-Test
+Resets
+------
+
+Each copy has an ``rst_n`` for the ``clk`` domain and ``presetn`` for the
+``pclk`` domain, both active low. You can assert and release them at any
+time, but the clock of the domain must run while its reset is asserted. Each
+pin is sampled by a plain two-flop synchronizer in its own domain, for
+assertion as well as release, and the synchronizer has no asynchronous
+clear.
+
+The synchronized reset resets the domain's flip-flops synchronously. It also
+holds ``s_axis_tready`` and ``m_axis_tvalid`` (``rst_n``) and ``apb_pready``
+and ``apb_pslverr`` (``presetn``) at 0, so these outputs change only just
+after a clock edge and are timed like the other registered outputs. A reset
+takes effect at the second or third rising edge of its clock after the pin
+falls, and is released the same way. Hold each reset for at least four
+cycles of its clock. While ``test_mode`` is 1 both domains are held out of
+reset, whatever the pins do. The full behaviour is given in "Paragonite-LDC
+specification", section Resets.
+
+In the block's constraints each reset pin keeps the budget of any other
+input, 500 ps after the mean clock arrival, with its hold check, into the
+first stage of its synchronizer (section Resets of constraints/ldc.sdc). The
+views carry this check unchanged. ``ldc_array`` bounds each reset port by a
+1.0 ns maximum delay into its copy instead, with no hold check, since the
+reset is asynchronous to the copy's clock.
+
+
+Scan
 ----
 
-Each copy has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
-13 on ``clk`` and chains 14 and 15 on ``pclk``. Hold ``scan_en`` and
-``test_mode`` at 0 in functional mode. For shift, set both to 1 and run both
-clocks at 10 ns or slower. ``test_mode`` holds both domains out of reset,
-so the reset pins then reach only the synchronizers.
+Each copy has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. No
+chain mixes the two clocks. The lengths below come from the chains stitched
+at global placement by ``make gpl`` at commit 3da7c59.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0 and 7
+     - ``clk``
+     - 1,090
+   * - 1 to 6 and 8 to 13
+     - ``clk``
+     - 1,091
+   * - 14 and 15
+     - ``pclk``
+     - 420
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Shift
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``rst_n``, ``presetn``
+     - as the system needs
+     - 1
+   * - ``clk``, ``pclk``
+     - 1.0 ns and 5.0 ns
+     - 10 ns or slower
+
+The shift constraints (``ldc_shift.sdc``) time every port with the tester's
+4.0 ns budget and hold both reset pins inactive, because ``test_mode`` holds
+both domains out of reset while the tester shifts.
+
+
+Power
+-----
+
+The grid of each copy uses these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch for each net
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - every row
+   * - M5
+     - north-south, also across each SRAM's M4 supply rows
+     - 0.12 um
+     - 10 um
+   * - M6
+     - east-west
+     - 0.288 um
+     - 10.08 um
+   * - M7
+     - north-south
+     - 0.544 um
+     - 20 um
+   * - M8
+     - east-west, from edge to edge
+     - 1.6 um
+     - 30 um
+   * - M9
+     - north-south
+     - 1.6 um
+     - 30 um
+
+The M8 straps of abutted copies join, so the copies share their supply rails.
+Feed the grid from your bumps on the M9 straps, where the abstract gives the
+VDD and VSS pins. The block's drop analysis assumes a bump on each M9 strap
+at 40 um intervals along it, staggered between VDD and VSS straps, each modelled as
+three points 6 um apart. Seen from the block's origin, the VDD straps lie at
+x = 24.66 um and at 30 um intervals east of it, with bumps at y = 30, 70, 110 and
+150 um. The VSS straps lie at x = 9.66 um and at 30 um intervals east of it, with
+bumps at y = 45, 85, 125 and 165 um. Fewer bumps will raise the drop inside
+the copy.
+
+The static drop limit of 3% per rail is shared between the levels: 2.5%
+within each copy and 0.5% within ``ldc_array``.
+
+
+Figures and margins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power of one copy, worst-case workload
+     - 37.18 mW, 24.0 mW of it in the SRAMs
+     - run 009, ``signoff run signoff/ldc.toml`` at ff2088a
+   * - Power of ``ldc_array``, four copies
+     - 148.7 mW
+     - run 010, ``signoff run signoff/ldc_array.toml`` at 119ffcc
+   * - Static drop within a copy
+     - VDD 1.37%, VSS 1.08% (limit 2.5%)
+     - run 009, ``signoff run signoff/ldc.toml`` at ff2088a
+   * - Hold slack inside a copy at FF
+     - +9.6 ps
+     - run 009, ``signoff run signoff/ldc.toml`` at ff2088a
+   * - Port times of the views against the block's timing
+     - within 10 ps, except 9 of 996 at SS, 5 at TT and 4 at FF
+     - ``make compare-views`` on run 009's layout (commit 2960bff)
+
+Two of these are margins that the chip must not consume. Hold inside a copy
+was signed off at +9.6 ps with ``BUFx4_ASAP7_75t_L`` driving the clock pins.
+A slower clock edge at a pin spends that margin, and the views cannot show
+it, because they hold no path between the copy's registers.
+
+The views agree with the block's timing within 10 ps at all port times
+but 18. Twelve of those are the reset pins' setup times, which differ by 66
+to 195 ps because the block bounds these pins by a maximum delay that ignores
+clock latency. The other six differ by 10.4 to 14.2 ps (``apb_paddr[2]``,
+``[4]`` and ``[5]`` setup and ``m_axis_tready`` hold at SS, ``apb_pwdata[24]``
+hold at SS and TT). When you time the chip with the views, keep at least
+10 ps of slack at every port of a copy, and 14.2 ps at those six.

@@ -65,7 +65,7 @@ mean clock arrival at the block's registers.
      - ``clk``
      - north
      - 400 ps
-     - registered ready, 0 during ``rst_n``
+     - registered ready, held at 0 by the synchronized ``rst_n``
    * - ``m_axis_tdata[31:0]``
      - out
      - ``clk``
@@ -77,8 +77,8 @@ mean clock arrival at the block's registers.
      - ``clk``
      - south
      - 500 ps
-     - registered valid (0 during ``rst_n``), first pixel of the frame, last
-       pixel of the row
+     - registered valid (held at 0 by the synchronized ``rst_n``), first
+       pixel of the frame, last pixel of the row
    * - ``m_axis_tready``
      - in
      - ``clk``
@@ -97,7 +97,8 @@ mean clock arrival at the block's registers.
      - ``pclk``
      - north
      - 2.0 ns
-     - APB4 response, registered; ``apb_pready`` is 0 during ``presetn``
+     - APB4 response, registered. ``apb_pready`` and ``apb_pslverr`` are
+       held at 0 by the synchronized ``presetn``
    * - ``tbus_in[31:0]``
      - in
      - ``clk``

@@ -553,8 +553,9 @@ The two clocks meet only in the register file. The commit and status
 requests and acknowledges cross through two-stage synchronizers, and the
 staging words and the status copy are held stable while their qualifier is
 high. Each crossing is bounded by a 1.0 ns maximum delay with no hold check.
-Both resets enter only the first stage of their synchronizer, bounded by the
-same 1.0 ns.
+Both resets enter only the first stage of their synchronizer. They keep the
+budget of any other input (500 ps after the mean clock arrival) with their
+hold check, so that the timing views carry the check as the block times it.
 
 
 Floorplan
