@@ -122,7 +122,11 @@
       "+test=array +case=random2",
       "+test=array +case=clamp",
       "+test=registers +case=unprobed",
-      "+test=array +case=midframe +ready0=40 +ready3=100"
+      "+test=array +case=midframe +ready0=40 +ready3=100",
+      "+test=array +case=single",
+      "+test=status +case=single",
+      "+test=array +case=booth",
+      "+test=commit +case=single"
     ],
     "timescale": "1ns/1ps"
   },

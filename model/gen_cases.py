@@ -438,7 +438,16 @@ def case_lateral():
     cfg.center_x = [cfg.src_w // 2 - 12, cfg.src_w // 2, cfg.src_w // 2 + 12]
     settle_rows(cfg)
     cfg.clear_errors = 1
-    return staged([cfg])
+
+    # In frame 1 blue sits one row below the others and 16 pixels from them, so that blue's
+    # top-row and bottom-row reads sometimes wait for one bank together.
+    shifted = lens(96, 16, 136, 40, k1=(4000,) * 3, rsq_shift=4)
+    shifted.cy += 4
+    shifted.center_x = [shifted.src_w // 2 - 16, shifted.src_w // 2, shifted.src_w // 2 + 16]
+    shifted.center_y[2] += 1
+    settle_rows(shifted)
+    shifted.clear_errors = 1
+    return staged([cfg, shifted])
 
 
 def case_unprobed():
@@ -461,6 +470,26 @@ def case_unprobed():
     return staged([unprobed, probed])
 
 
+def case_single():
+    # Row 5 of frame 0 holds only the pixel of column 0, so that the only write of the row is its
+    # first. Frame 1 keeps the map and sends every row in full.
+    cfg = identity(32, 12, 32, 12)
+    cfg.clear_errors = 1
+    frames = staged([cfg, None])
+    frames[0].odd_row, frames[0].odd_length = 5, 1
+    return frames
+
+
+def case_booth():
+    # The worst case's map with K2 = 24 for every color. Its multiplier digits 1 and 2 are -2 and +2,
+    # so each K2 product takes the doubled multiple in two rows, and rho, dx and dy are large enough
+    # that an error in a low product bit moves some output pixels.
+    cfg = lens(960, 20, 1016, 36, k1=(1296, 1080, 864), k2=(24, 24, 24), rsq_shift=3, cx=480,
+               cy=500, center_x=[508] * 3, center_y=[520] * 3)
+    cfg.clear_errors = 1
+    return staged([cfg])
+
+
 def case_array():
     cfg = lens(32, 8, 36, 12, k1=(30000, 24000, 18000))
     cfg.clear_errors = 1
@@ -481,6 +510,8 @@ CASE_BUILDERS = {
     "commit": case_commit,
     "lateral": case_lateral,
     "unprobed": case_unprobed,
+    "single": case_single,
+    "booth": case_booth,
 }
 
 

@@ -70,6 +70,23 @@ module ldc_array_agent (
   bit apb_busy = 1'b0;
   bit apb_abandoned = 1'b0;
   int apb_allowed_waits = 0;
+  bit status_finished = 1'b1;
+
+  // the two outcomes of the commit sweep
+  localparam int CHOICE_WORDS = 1 << 12;
+  logic [31:0] choice_words [CHOICE_WORDS];
+  int choice_write_start [2] = '{default: 0};
+  int choice_write_count [2] = '{default: 0};
+  int choice_out_w [2] = '{default: 1};
+  int choice_pixels [2] = '{default: 0};
+  int choice_pixel_start [2] = '{default: 0};
+  int choice_src_w = 0;
+  int choice_src_h = 0;
+  bit choice_active = 1'b0;
+  bit choice_alive [2] = '{default: 1'b0};
+  int choice_index = 0;
+  int choice_seen = -1;
+  bit sweep_reads = 1'b0;
 
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
@@ -157,6 +174,30 @@ module ldc_array_agent (
     return f;
   endfunction
 
+  // Follow both outcomes of a sweep frame until one is left.
+  function automatic void choice_beat();
+    for (int k = 0; k < 2; k++) begin
+      if (choice_alive[k] && (choice_index >= choice_pixels[k]
+                              || m_axis_tdata !== choice_words[choice_pixel_start[k] + choice_index]
+                              || m_axis_tuser !== (choice_index == 0)
+                              || m_axis_tlast !== (choice_index % choice_out_w[k] == choice_out_w[k] - 1)))
+        choice_alive[k] = 1'b0;
+    end
+    choice_index++;
+    if (!choice_alive[0] && !choice_alive[1]) begin
+      fail($sformatf("sweep frame pixel %0d, %08h, fits neither configuration", choice_index - 1, m_axis_tdata));
+      choice_active = 1'b0;
+      return;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (choice_alive[k] && choice_index == choice_pixels[k]) begin
+        choice_seen = k;
+        choice_active = 1'b0;
+        pixels_checked += choice_index;
+      end
+    end
+  endfunction
+
   // sink
   always @(posedge clk) begin
     int unsigned draw;
@@ -177,7 +218,8 @@ module ldc_array_agent (
           fail("output beat changed while stalled");
       end
 
-      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (m_axis_tvalid === 1'b1 && m_axis_tready && choice_active) choice_beat();
+      else if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
         if (monitor_frame >= frames) fail($sformatf("output beat %08h beyond the expected pixels", m_axis_tdata));
         else begin
           x = monitor_index % out_w(monitor_frame);
@@ -509,6 +551,208 @@ module ldc_array_agent (
     $display("copy %0d: registers checked", copy);
   endtask
 
+  // presetn while a frame completes, then FRAME_COUNT read back to back
+  task automatic status_reset_test();
+    logic [31:0] value;
+    int completed;
+    int reads;
+
+    while (frames_completed < 1 || monitor_index < 8) @(posedge clk);
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #(1.7 + 0.8 * copy);
+    presetn = 1'b0;
+    $display("copy %0d: presetn asserted in frame %0d at pixel %0d", copy, monitor_frame, monitor_index);
+
+    // The frame completes inside the reset, more than 16 pclk cycles before the first read.
+    while (frames_completed < 2) @(posedge clk);
+    completed = frames_completed;
+    repeat (20) @(posedge pclk);
+    #(2.2);
+    presetn = 1'b1;
+    apb_busy = 1'b0;
+
+    // Each read shows 0 until the first refresh, then the count of the completed frames.
+    apb_allowed_waits = 4;
+    for (reads = 0; reads < 16; reads++) begin
+      apb_read(ADDR_FRAME_COUNT, value);
+      apb_allowed_waits = 0;
+      if (value[15:0] != 0 && value[15:0] < completed)
+        fail($sformatf("FRAME_COUNT read %0d after presetn shows %0d, but %0d frames were complete", reads, value[15:0],
+                       completed));
+      if (value[15:0] >= completed) break;
+    end
+    if (value[15:0] < completed) fail($sformatf("FRAME_COUNT still %0d after %0d reads", value[15:0], reads));
+    else $display("copy %0d: FRAME_COUNT %0d at read %0d after presetn", copy, value[15:0], reads);
+  endtask
+
+  // the two configurations of commit.hex and their outputs
+  task automatic load_choices();
+    int position;
+    foreach (choice_words[i]) choice_words[i] = 32'hDEAD_BEEF;
+    $readmemh("tests/cases/commit.hex", choice_words);
+    if (choice_words[0] !== 32'h4C44_4331 || choice_words[1] !== 32'd2) begin
+      fail("tests/cases/commit.hex does not hold two frames");
+      return;
+    end
+    position = 2;
+    for (int k = 0; k < 2; k++) begin
+      choice_write_count[k] = choice_words[position];
+      choice_write_start[k] = position + 1;
+      position += 1 + 2 * choice_write_count[k];
+      if (k == 1 && (choice_words[position] != choice_src_w || choice_words[position + 1] != choice_src_h))
+        fail("the two frames of commit.hex differ in source size");
+      choice_src_w = choice_words[position];
+      choice_src_h = choice_words[position + 1];
+      choice_out_w[k] = choice_words[position + 5];
+      choice_pixels[k] = choice_words[position + 7];
+      choice_pixel_start[k] = position + 8;
+      position += 9 + choice_pixels[k];
+    end
+    if (choice_words[position] !== 32'h454E_4431) fail("tests/cases/commit.hex does not end with END1");
+    if (choice_out_w[0] == choice_out_w[1] || choice_pixels[0] == 0 || choice_pixels[1] == 0)
+      fail("the two frames of commit.hex must both have output and differ in OUT_W");
+  endtask
+
+  // stage configuration k in full and commit it
+  task automatic configure_choice(input int k);
+    logic [31:0] status;
+    wait_commit_idle();
+    for (int i = 0; i < choice_write_count[k]; i++)
+      apb_write(choice_words[choice_write_start[k] + 2 * i][11:0], choice_words[choice_write_start[k] + 2 * i + 1]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_read(ADDR_STATUS, status);
+    if (!status[0]) fail($sformatf("COMMIT_PENDING is 0 after the commit of configuration %0d", k));
+  endtask
+
+  // Send the sweep's source frame once and return which configuration the output shows, or -1.
+  task automatic choice_frame(input int offset, output int outcome, output int start_edge);
+    longint waited;
+
+    choice_alive = '{1'b1, 1'b1};
+    choice_index = 0;
+    choice_seen = -1;
+    choice_active = 1'b1;
+
+    // offer the frame start and count the clk edges to its transfer
+    s_axis_tdata = source_pixel(0, 0, 0);
+    s_axis_tuser = 1'b1;
+    s_axis_tlast = choice_src_w == 1;
+    s_axis_tvalid = 1'b1;
+    start_edge = offset;
+    do begin
+      @(posedge clk);
+      start_edge++;
+    end while (s_axis_tready !== 1'b1 && start_edge < offset + 64);
+    if (s_axis_tready !== 1'b1) fail("sweep frame start never accepted");
+    #(DRIVE_SKEW);
+
+    // send the rest of the frame
+    for (int row = 0; row < choice_src_h; row++) begin
+      for (int x = (row == 0) ? 1 : 0; x < choice_src_w; x++) begin
+        s_axis_tdata = source_pixel(x, row, 0);
+        s_axis_tuser = 1'b0;
+        s_axis_tlast = x == choice_src_w - 1;
+        do @(posedge clk); while (s_axis_tready !== 1'b1);
+        #(DRIVE_SKEW);
+      end
+    end
+    s_axis_tvalid = 1'b0;
+
+    // wait for the output
+    waited = 0;
+    while (choice_active && waited < FRAME_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (choice_active) begin
+      fail($sformatf("sweep frame with offset %0d gave %0d output pixels", offset, choice_index));
+      choice_active = 1'b0;
+    end
+    outcome = choice_seen;
+  endtask
+
+  // A frame start close behind presetn with a commit pending takes the running configuration or the
+  // committed one, whole. Sweep the frame start over the clk cycles after the synchronized reset falls.
+  task automatic commit_sweep();
+    localparam int OFFSETS = 13;
+    localparam real PCLK_PHASES [3] = '{0.1, 0.5, 0.9};
+    int running;
+    int outcome;
+    int start_edge;
+    int seen [OFFSETS];
+    logic [31:0] status;
+    bit missed;
+    string line;
+
+    load_choices();
+    $display("copy %0d: commit sweep, %0d x %0d and %0d x %0d outputs of one source frame", copy, choice_out_w[0],
+             choice_pixels[0] / choice_out_w[0], choice_out_w[1], choice_pixels[1] / choice_out_w[1]);
+    wait_clk_ready();
+    configure_choice(0);
+    repeat (12) @(posedge clk);
+    choice_frame(0, running, start_edge);
+    if (running != 0) fail("the first sweep frame does not show configuration 0");
+
+    missed = 1'b0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      configure_choice(1 - running);
+      repeat (12) @(posedge clk);
+
+      // read STATUS back to back while presetn falls
+      sweep_reads = 1'b1;
+      fork
+        while (sweep_reads) begin
+          apb_read(ADDR_STATUS, status);
+          if (!apb_abandoned && presetn === 1'b0 && status[0] !== 1'b1)
+            fail("STATUS read during presetn lost COMMIT_PENDING before the reset took effect");
+        end
+      join_none
+      @(posedge pclk);
+      #(PCLK_PHASES[offset % 3] * 5.0);
+      presetn = 1'b0;
+      // Clear the reset edge count here as well, because the watcher on presetn missed this drive in simulation.
+      pclk_reset_edges = 0;
+
+      // The synchronized reset falls on the second pclk edge.
+      repeat (2) @(posedge pclk);
+      repeat (offset) @(posedge clk);
+      #(DRIVE_SKEW);
+      fork
+        begin
+          repeat (RESET_HOLD + 2) @(posedge pclk);
+          sweep_reads = 1'b0;
+          while (apb_busy) @(posedge pclk);
+          #2.2;
+          presetn = 1'b1;
+        end
+      join_none
+      choice_frame(offset, outcome, start_edge);
+      seen[offset] = outcome == 1 - running ? 1 : outcome == running ? 0 : -1;
+      $display("copy %0d: commit sweep, frame start at clk edge %0d after the synchronized presetn fell, %0s configuration",
+               copy, start_edge, seen[offset] == 1 ? "committed" : seen[offset] == 0 ? "running" : "no");
+
+      // A frame start before the withdrawal takes the commit, and none after a missed one can take it.
+      if (outcome == running && start_edge <= 3) fail("a frame start before the commit was withdrawn missed it");
+      if (outcome == 1 - running && missed) fail("a frame start took the commit after an earlier one had missed it");
+      missed |= outcome == running;
+      if (outcome >= 0) running = outcome;
+
+      // the register file is back to its reset values
+      while (presetn !== 1'b1) @(posedge pclk);
+      repeat (40) @(posedge pclk);
+      apb_expect(ADDR_STATUS, 32'h1, 32'h0);
+      foreach (staged_model[i]) staged_model[i] = 32'h0;
+      check_staging();
+    end
+
+    line = "";
+    for (int offset = 0; offset < OFFSETS; offset++) line = {line, $sformatf(" %0d", seen[offset])};
+    $display("copy %0d: commit sweep outcomes by offset (1 = committed, 0 = running):%0s", copy, line);
+    if (!missed) fail("no sweep frame start came after the commit was withdrawn");
+  endtask
+
   initial begin
     wait (start);
     sink_random ^= seed * 32'h85EB_CA6B;
@@ -522,7 +766,19 @@ module ldc_array_agent (
 
     checks_on = 1'b1;
     if (test_name == "registers") register_test();
-    run_case();
+    if (test_name == "status") begin
+      status_finished = 1'b0;
+      fork
+        begin
+          status_reset_test();
+          status_finished = 1'b1;
+        end
+      join_none
+    end
+    // One copy sweeps the commit against presetn, and the others run the case alongside.
+    if (test_name == "commit" && copy == 0) commit_sweep();
+    else run_case();
+    wait (status_finished);
     done = 1'b1;
   end
 
@@ -769,7 +1025,7 @@ module ldc_array_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "array";
     void'($value$plusargs("period_ns=%f", period_ns));
     tbus_random = 32'hCAFE_0123;
-    if (test_name != "array" && test_name != "registers") begin
+    if (test_name != "array" && test_name != "registers" && test_name != "status" && test_name != "commit") begin
       $display("ERROR: unknown test %0s", test_name);
       $display("BENCH FAIL");
       $finish;
