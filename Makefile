@@ -204,6 +204,9 @@ $(VIEW_BUILD)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraints
 	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=$$(echo $* | tr a-z A-Z) $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_$*.log
 	$(call CHECK_SDC_LOG,$(HANDOFF)/views_$*.log)
 
+# Keep the built views, which the sign-off compares with the committed ones
+.SECONDARY: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
+
 views/%: $(VIEW_BUILD)/%
 	@mkdir -p views
 	cp $< $@
