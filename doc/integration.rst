@@ -131,9 +131,9 @@ Clocks
 
 Each copy has separate ``clk`` and ``pclk`` pins. The copy's clock tree adds
 its insertion delay behind each pin, and the views carry it. The table gives
-the earliest and latest register arrival after the pin for a 0 ps transition
-at the pin, as the views' clock tree tables state them (``make views`` at
-commit 83748cd, on run 009's layout).
+the earliest and latest register arrival after the pin for a rising edge with
+a 0 ps transition at the pin, as the views' clock tree tables state them
+(views of release 1.0, commit 4df4565).
 
 .. list-table::
    :header-rows: 1
@@ -144,20 +144,20 @@ commit 83748cd, on run 009's layout).
      - ``pclk`` earliest
      - ``pclk`` latest
    * - SS
-     - 199.4 ps
-     - 258.5 ps
-     - 98.6 ps
-     - 116.2 ps
+     - 196.3 ps
+     - 251.0 ps
+     - 96.9 ps
+     - 115.7 ps
    * - TT
-     - 154.5 ps
-     - 203.2 ps
-     - 75.4 ps
-     - 89.5 ps
+     - 152.4 ps
+     - 199.1 ps
+     - 74.5 ps
+     - 88.8 ps
    * - FF
-     - 131.2 ps
-     - 174.2 ps
-     - 63.0 ps
-     - 75.7 ps
+     - 129.8 ps
+     - 171.7 ps
+     - 62.4 ps
+     - 74.8 ps
 
 Drive the four ``clk`` pins from one source and balance your tree to the pins,
 not to the registers, since the copies have identical trees inside. The arrival
@@ -166,8 +166,10 @@ because the timing bus spends 550 + 550 ps of the 1,000 ps period outside
 the two copies. The ``pclk`` pins need no matching between copies, since no
 ``pclk`` path runs from one copy to another.
 
-``make array-flat`` reports the timing bus between copies with the next
-copy's ``clk`` 100 ps early and 100 ps late.
+``make array-flat`` times the timing bus between copies with the next copy's
+``clk`` 100 ps early and 100 ps late. In release 1.0 the bus keeps +352.9 ps
+of setup at SS with the receiving clock early and +18.9 ps of hold at FF with
+it late (flat, runs/013).
 
 
 Resets
@@ -203,7 +205,7 @@ Scan
 
 Each copy has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. No
 chain mixes the two clocks. The lengths below come from the chains stitched
-at global placement by ``make gpl`` at commit 3da7c59.
+at global placement in release 1.0 (commit 4df4565).
 
 .. list-table::
    :header-rows: 1
@@ -299,37 +301,45 @@ within each copy and 0.5% within ``ldc_array``.
 Figures and margins
 -------------------
 
+The figures come from release 1.0 (``make signoff`` on a clean checkout of
+commit 4df4565, runs/013).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
+     - Source
    * - Power of one copy, worst-case workload
-     - 37.18 mW, 24.0 mW of it in the SRAMs
-     - run 009, ``signoff run signoff/ldc.toml`` at ff2088a
+     - 37.30 mW, 24.0 mW of it in the SRAMs
+     - ``signoff run signoff/ldc.toml``
    * - Power of ``ldc_array``, four copies
-     - 148.7 mW
-     - run 010, ``signoff run signoff/ldc_array.toml`` at 119ffcc
+     - 149.19 mW (each copy counted with its own 37.30 mW)
+     - ``signoff run signoff/ldc_array.toml``
    * - Static drop within a copy
-     - VDD 1.37%, VSS 1.08% (limit 2.5%)
-     - run 009, ``signoff run signoff/ldc.toml`` at ff2088a
+     - VDD 1.97%, VSS 1.30% (limit 2.5%)
+     - ``signoff run signoff/ldc.toml``
    * - Hold slack inside a copy at FF
-     - +9.6 ps
-     - run 009, ``signoff run signoff/ldc.toml`` at ff2088a
+     - +13.2 ps (sign-off), +13.6 ps in the flat array
+     - ``signoff run signoff/ldc.toml``, ``make array-flat``
    * - Port times of the views against the block's timing
-     - within 10 ps, except 9 of 996 at SS, 5 at TT and 4 at FF
-     - ``make compare-views`` on run 009's layout (commit 2960bff)
+     - within 1.70 ps at SS, 1.87 ps at TT and 1.78 ps at FF
+     - ``make compare-views``
+   * - Timing bus, receiving ``clk`` 100 ps late, hold at FF
+     - +18.9 ps flat, +21.2 ps with the views
+     - ``make array-flat``
+   * - Timing bus, receiving ``clk`` 100 ps early, setup at SS
+     - +352.9 ps flat, +348.0 ps with the views
+     - ``make array-flat``
 
 Two of these are margins that the chip must not consume. Hold inside a copy
-was signed off at +9.6 ps with ``BUFx4_ASAP7_75t_L`` driving the clock pins.
-A slower clock edge at a pin spends that margin, and the views cannot show
-it, because they hold no path between the copy's registers.
+was signed off at +13.2 ps with ``BUFx4_ASAP7_75t_L`` driving the clock
+pins. A slower clock edge at a pin spends that margin, and the views cannot
+show it, because they hold no path between the copy's registers. The views
+agree with the block's timing within 1.9 ps at every port and corner, so
+keep at least that much slack at every port of a copy when you time the chip
+with them.
 
-The views agree with the block's timing within 10 ps at all port times
-but 18. Twelve of those are the reset pins' setup times, which differ by 66
-to 195 ps because the block bounds these pins by a maximum delay that ignores
-clock latency. The other six differ by 10.4 to 14.2 ps (``apb_paddr[2]``,
-``[4]`` and ``[5]`` setup and ``m_axis_tready`` hold at SS, ``apb_pwdata[24]``
-hold at SS and TT). When you time the chip with the views, keep at least
-10 ps of slack at every port of a copy, and 14.2 ps at those six.
+With the receiving copy's ``clk`` 100 ps late, hold on the timing bus keeps
++18.9 ps at FF, so the 100 ps allowed between abutted copies is the limit to
+keep; the copies' trees themselves are identical.

@@ -103,3 +103,30 @@ Runs
      - none
      - 0 (drc)
      - 1225.6 x 207.5 um die, four copies
+   * - 011-mutants
+     - 3da7c59 and d7c73da RTL and benches, with the new tests
+     - bench and mutant checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 012-view-agreement
+     - 3da7c59 (before), 713faf0 layout and 6cbdeff views (after)
+     - final, views, ``make compare-views``: every port time within 1.9 ps
+     - +42.6 (SS, router)
+     - 0
+     - +1.8 (FF, router)
+     - none
+     - 0 (router)
+     - not measured
+   * - 013-release-1.0
+     - 4df4565, clean checkout, ``make signoff`` and ``make handoff``
+     - clean checkout to GDS and both whole sign-offs: ldc SIGNOFF PASS, ldc_array SIGNOFF OPEN (three tool rows)
+     - +55.1 (SS, sign-off); +452.9 between copies (flat)
+     - 0
+     - +13.2 (FF, sign-off); +118.9 between copies (flat)
+     - none
+     - 0 (router and drc)
+     - 12,236 cells and 22,344 SRAM, 57.3% utilization

@@ -1,29 +1,29 @@
 name,figure,value
 ldc,bench_shared_pixels_per_cycle,1
 ldc,bench_worst_row_pixels_per_cycle,0.9968
-ldc,cell_area_um2,12191.2
+ldc,cell_area_um2,12236.4
 ldc,core_area_um2,60664.8
 ldc,die_area_um2,62855.3
-ldc,excepted_endpoints,3410
-ldc,exceptions,14
-ldc,hold_slack_ns,0.00963
+ldc,excepted_endpoints,3408
+ldc,exceptions,13
+ldc,hold_slack_ns,0.013226
 ldc,max_delays_ns,1
 ldc,period_ns,1
-ldc,power_mw,37.1798
-ldc,setup_slack_ns,0.057203
+ldc,power_mw,37.2973
+ldc,setup_slack_ns,0.055081
 ldc,synth_cells,53682
 ldc,timed_endpoints,68069
-ldc,wire_length_um,731102
+ldc,wire_length_um,732893
 ldc_array,cell_area_um2,0
 ldc_array,core_area_um2,254284
 ldc_array,die_area_um2,254284
 ldc_array,excepted_endpoints,32
 ldc_array,exceptions,8
-ldc_array,hold_slack_ns,-0.175043
+ldc_array,hold_slack_ns,-0.165072
 ldc_array,max_delays_ns,1
 ldc_array,period_ns,1
-ldc_array,power_mw,148.719
-ldc_array,setup_slack_ns,-0.10245
+ldc_array,power_mw,149.189
+ldc_array,setup_slack_ns,-0.133602
 ldc_array,synth_cells,0
 ldc_array,timed_endpoints,1784
 ldc_array,wire_length_um,854.368
