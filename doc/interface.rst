@@ -1,5 +1,5 @@
 Interface of the ldc block
-=========================
+==========================
 
 This page gives what you see at the ports and registers of ``ldc``. The
 function behind them (mapping, bounds, interpolation, line buffer) is in the

@@ -13,20 +13,20 @@ lvs, slack, electrical and clocks. The run failed on ``structure``, ``crossings`
             fail drop/VDD: 4.4033 % (at most 2.5), 30.8 mV at rebuffer482 (54.189, 86.13)
             fail drop/VSS: 4.9673 % (at most 2.5), 34.8 mV at u_linebuf.u_bank6.u_ram (287.125, 44.064)
 
-================================== =================== ===================
-Figure                             Flow (run 004)      Sign-off
-================================== =================== ===================
-Setup WNS at SS                    +24.2 ps            +30.2 ps
-Hold WNS at FF                     +7.5 ps             +6.8 ps
-Clock latency, clk                 243 ps mean, 269 max 229 ps
-Clock skew, clk                    38 ps (all sinks)   25 ps
-Port skew                                              15 ps
-Clock slew at registers                                30 ps
-Router markers, DRC markers        0                   0, 0
-Placed cells, utilization          72,493              72,493, 56.8%
-Power                                                  59.9 mW (46.8 mW in the SRAMs)
-Worst static drop                                      VDD 4.40%, VSS 4.97%
-================================== =================== ===================
+=========================== ==================== ==============================
+Figure                      Flow (run 004)       Sign-off
+=========================== ==================== ==============================
+Setup WNS at SS             +24.2 ps             +30.2 ps
+Hold WNS at FF              +7.5 ps              +6.8 ps
+Clock latency, clk          243 ps mean, 269 max 229 ps
+Clock skew, clk             38 ps (all sinks)    25 ps
+Port skew                                        15 ps
+Clock slew at registers                          30 ps
+Router markers, DRC markers 0                    0, 0
+Placed cells, utilization   72,493               72,493, 56.8%
+Power                                            59.9 mW (46.8 mW in the SRAMs)
+Worst static drop                                VDD 4.40%, VSS 4.97%
+=========================== ==================== ==============================
 
 The flow's clock figures are from ``make check-clock CLOCK_STAGE=final`` (late arrivals at SS, all sinks
 with the SRAM pins). The sign-off's latency and skew are its own measures over the registers.
