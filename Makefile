@@ -3,15 +3,32 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 TOP := ldc
-BUILD := build/$(TOP)
 FILE_LIST := rtl/files.f
 PLATFORM := /opt/orfs/flow/platforms/asap7
-SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts [join $$slow_libs " "]' | tclsh)
+
+# Grade: empty for the released 1.0 GHz block; GRADE=1100 builds the 1.1 GHz grade of the same RTL beside it,
+# with its own build folders, views, hand-off folder and sign-off names (NAME-GRADE), and its own settings in
+# flow/grade_GRADE.tcl.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
+export LDC_GRADE := $(GRADE)
+SETTING = $(shell echo 'source flow/settings.tcl; puts [join $(1) " "]' | LDC_GRADE=$(GRADE) tclsh)
+NAME := $(TOP)$(GRADE_SUFFIX)
+BUILD := build/$(NAME)
+SLOW_LIBS := $(call SETTING,$$slow_libs)
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+GRADE_FILES := $(GRADE_SETTINGS) $(if $(GRADE),$(call SETTING,$$flow_sdc))
+CLK_PERIOD := $(call SETTING,$$clk_period)
+ifneq ($(GRADE),)
+export LDC_CLK_PERIOD := $(CLK_PERIOD)
+endif
+# The sign-off configurations take the grade as a variable, which names the design NAME-GRADE
+SIGNOFF_VARS := $(if $(GRADE),-D grade=$(GRADE_SUFFIX))
 
 include tools/tools.mk
 
 RTL := $(shell grep -v '^ *$$' $(FILE_LIST) 2>/dev/null)
-SETTINGS := flow/settings.tcl flow/load.tcl constraints/ldc.sdc
+SETTINGS := flow/settings.tcl flow/load.tcl constraints/ldc.sdc $(GRADE_FILES)
 STAGES := floorplan scan_swap pdn global gpl place cts grt drt eco final
 
 .PHONY: all synth $(STAGES) check-clock signoff-timing ci-flow ci-equivalence check-floorplan check-scan check-slvt picture clean FORCE
@@ -26,7 +43,7 @@ endef
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL) tools/synth.tcl tools/tools.mk flow/settings.tcl constraints/ldc.sdc)
+	$(call stamp,$(FILE_LIST) $(RTL) tools/synth.tcl tools/tools.mk flow/settings.tcl constraints/ldc.sdc $(GRADE_SETTINGS))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	@echo "synth: $(words $(RTL)) files"
@@ -87,9 +104,9 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 # Timing checks of the sign-off on the final layout, each run in a folder of its own
-SIGNOFF_OUT ?= build/signoff/ldc_timing
+SIGNOFF_OUT ?= build/signoff/$(NAME)_timing
 signoff-timing: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/ldc.toml --only slack,electrical,clocks -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/ldc.toml $(SIGNOFF_VARS) --only slack,electrical,clocks -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # Clock tree figures at SS, against the limits in flow/settings.tcl
 CLOCK_STAGE ?= cts
@@ -116,22 +133,25 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 # Four-state reset check, and the SRAM wrapper against the macro model
+# Each grade runs them in its own build folder, so that two grades can check side by side.
+SIM_BUILD := build/sim$(GRADE_SUFFIX)
 ci-sim:
-	$(call SIMULATE,tests/xcheck.f,xcheck_tb) > build/xcheck.log 2>&1; status=$$?; cat build/xcheck.log; \
+	mkdir -p $(SIM_BUILD)
+	$(call SIMULATE,tests/xcheck.f,xcheck_tb) > $(SIM_BUILD)/xcheck.log 2>&1; status=$$?; cat $(SIM_BUILD)/xcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "ci-sim: the four-state check exited with $$status"; exit 1; fi
-	grep -qx 'BENCH PASS' build/xcheck.log
-	mkdir -p build/sram_tb
+	grep -qx 'BENCH PASS' $(SIM_BUILD)/xcheck.log
+	mkdir -p $(SIM_BUILD)/sram_tb
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module sram_tb \
-	    -Mdir build/sram_tb rtl/ldc_sram.sv tb/models/fakeram7_256x256.sv tests/sram_tb.sv > build/sram_tb/build.log 2>&1
-	build/sram_tb/Vsram_tb | tee build/sram_tb/run.log
-	grep -qx 'BENCH PASS' build/sram_tb/run.log
+	    -Mdir $(SIM_BUILD)/sram_tb rtl/ldc_sram.sv tb/models/fakeram7_256x256.sv tests/sram_tb.sv > $(SIM_BUILD)/sram_tb/build.log 2>&1
+	$(SIM_BUILD)/sram_tb/Vsram_tb | tee $(SIM_BUILD)/sram_tb/run.log
+	grep -qx 'BENCH PASS' $(SIM_BUILD)/sram_tb/run.log
 
 ci-bench:
-	signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_bench
-	signoff run signoff/ldc_array.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_array_bench
+	signoff run signoff/ldc.toml $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(NAME)_bench
+	signoff run signoff/ldc_array.toml $(SIGNOFF_VARS) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_array$(GRADE_SUFFIX)_bench
 
 ci-early: $(BUILD)/gpl/$(TOP).odb array-early
-	signoff run signoff/ldc.toml --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_ldc_early
+	signoff run signoff/ldc.toml $(SIGNOFF_VARS) --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(NAME)_early
 
 # Scan shift of the final netlist through every chain. The kit's cell models name the RVT cells only, so a
 # run-time copy under the build folder gives them the LVT and SLVT names (primitives once).
@@ -169,7 +189,7 @@ clean:
 
 # Array of four copies
 ARRAY := ldc_array
-ARRAY_BUILD := build/$(ARRAY)
+ARRAY_BUILD := build/$(ARRAY)$(GRADE_SUFFIX)
 ARRAY_RTL := rtl/ldc_pkg.sv rtl/ldc.sv rtl/ldc_array.sv
 
 .PHONY: array-netlist array-early
@@ -184,22 +204,23 @@ array-netlist: $(ARRAY_BUILD)/synth/$(ARRAY).v
 
 # Check the array's constraints on the netlist, before any layout
 array-early: $(ARRAY_BUILD)/synth/$(ARRAY).v
-	signoff run signoff/$(ARRAY).toml --early $< -j $(THREADS) --out build/signoff/ci_array_early
+	signoff run signoff/$(ARRAY).toml $(SIGNOFF_VARS) --early $< -j $(THREADS) --out build/signoff/ci_array_early$(GRADE_SUFFIX)
 
-# Block views from the final layout, one corner a session, built under the build folder and copied to views/
+# Block views from the final layout, one corner a session, built under the build folder and copied to views/.
+# A grade's views carry its name: views/ldc-GRADE.lef and views/ldc-GRADE_CORNER.lib.
 HANDOFF := $(BUILD)/handoff
 VIEW_BUILD := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-VIEW_FILES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(TOP)_$(corner).lib)
+VIEW_FILES := $(NAME).lef $(foreach corner,$(VIEW_CORNERS),$(NAME)_$(corner).lib)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(NAME)_$(corner).lib)
 
 .PHONY: views compare-views array array-flat check-array-rtl
 
-$(VIEW_BUILD)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/lef_keepout.py
+$(VIEW_BUILD)/$(NAME).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/lef_keepout.py
 	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
 	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=none $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_lef.log
 
-$(VIEW_BUILD)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraints/ldc_views.sdc
+$(VIEW_BUILD)/$(NAME)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraints/ldc_views.sdc
 	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
 	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=$$(echo $* | tr a-z A-Z) $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_$*.log
 	$(call CHECK_SDC_LOG,$(HANDOFF)/views_$*.log)
@@ -215,18 +236,18 @@ views: $(addprefix views/,$(VIEW_FILES))
 
 # Compare every view with the block's own timing at its corner
 compare-views: views
-	python3 flow/compare_views.py --views views --handoff $(HANDOFF) --work $(HANDOFF)/compare --jobs $(THREADS)
+	python3 flow/compare_views.py --views views --name $(NAME) --handoff $(HANDOFF) --work $(HANDOFF)/compare --jobs $(THREADS)
 
 # Array layout from the block's abstract and GDS
 ARRAY_TECH_LEF := $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
 
-$(ARRAY_BUILD)/final/$(ARRAY).odb: $(ARRAY_BUILD)/synth/$(ARRAY).v views/$(TOP).lef flow/array.tcl flow/settings.tcl
+$(ARRAY_BUILD)/final/$(ARRAY).odb: $(ARRAY_BUILD)/synth/$(ARRAY).v views/$(NAME).lef flow/array.tcl flow/settings.tcl $(GRADE_FILES)
 	@mkdir -p $(@D)
 	ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/array.tcl) 2>&1 | tee $(@D)/array.log
 
 $(ARRAY_BUILD)/final/$(ARRAY).gds: $(ARRAY_BUILD)/final/$(ARRAY).odb $(BUILD)/final/$(TOP).gds
 	klayout -zz -r flow/gds.py -rd def_file=$(ARRAY_BUILD)/final/$(ARRAY).def -rd gds_file=$@ \
-	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(ARRAY_TECH_LEF) $(abspath views/$(TOP).lef)" \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(ARRAY_TECH_LEF) $(abspath views/$(NAME).lef)" \
 	    -rd cells="$(abspath $(BUILD)/final/$(TOP).gds)"
 
 array: $(ARRAY_BUILD)/final/$(ARRAY).gds
@@ -258,9 +279,11 @@ array-flat: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LIBS)
 	done; done
 	FLAT_SIDE=compare FLAT_WORK=$(FLAT_WORK) tclsh flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/compare.log
 
-# Hand-off folder for chip integration, with a manifest of checksums
-HANDOFF_DIR := build/handoff
+# Hand-off folder for chip integration, with a manifest of checksums. A grade's folder is build/handoff-GRADE,
+# and the grade is in the name of each of its files (ldc-GRADE.gds, ldc-GRADE_ss.lib and so on).
+HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)
 HANDOFF_MODES := func shift
+GRADE_TITLE := $(if $(GRADE),$(GRADE) MHz grade ($(NAME)),1000 MHz grade, as released ($(NAME)))
 
 .PHONY: handoff signoff
 
@@ -268,22 +291,35 @@ $(BUILD)/handoff/$(TOP)_%_mode.sdc: $(BUILD)/final/$(TOP).odb flow/handoff.tcl c
 	HANDOFF_MODE=$* HANDOFF_OUT=$@ $(call ROUTER,flow/handoff.tcl) 2>&1 | tee $(BUILD)/handoff/$*_mode.log
 	$(call CHECK_SDC_LOG,$(BUILD)/handoff/$*_mode.log)
 
+# The manifest names the grade, the commit and the layout that the views were written from; the views are
+# checked to be the ones built from this layout before anything is copied.
 handoff: $(BUILD)/final/$(TOP).gds $(addprefix views/,$(VIEW_FILES)) $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(TOP)_$(mode)_mode.sdc)
+	for view in $(VIEW_FILES); do cmp views/$$view $(VIEW_BUILD)/$$view || \
+	    { echo "handoff: views/$$view is not the view built from $(BUILD)/final/$(TOP).odb"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/final/$(TOP).gds views/$(TOP).lef $(VIEW_LIBS) $(BUILD)/handoff/$(TOP).v $(HANDOFF_DIR)/
+	cp $(BUILD)/final/$(TOP).gds $(HANDOFF_DIR)/$(NAME).gds
+	cp views/$(NAME).lef $(VIEW_LIBS) $(HANDOFF_DIR)/
+	cp $(BUILD)/handoff/$(TOP).v $(HANDOFF_DIR)/$(NAME).v
 	for corner in SS TT FF; do \
-	    cp $(BUILD)/handoff/$(TOP)_$$corner.spef $(HANDOFF_DIR)/; \
-	    cp $(BUILD)/handoff/$(TOP)_$$corner.sdc $(HANDOFF_DIR)/$(TOP)_views_$$(echo $$corner | tr A-Z a-z).sdc; \
+	    cp $(BUILD)/handoff/$(TOP)_$$corner.spef $(HANDOFF_DIR)/$(NAME)_$$corner.spef; \
+	    cp $(BUILD)/handoff/$(TOP)_$$corner.sdc $(HANDOFF_DIR)/$(NAME)_views_$$(echo $$corner | tr A-Z a-z).sdc; \
 	done
-	for mode in $(HANDOFF_MODES); do cp $(BUILD)/handoff/$(TOP)_$${mode}_mode.sdc $(HANDOFF_DIR)/$(TOP)_$$mode.sdc; done
+	for mode in $(HANDOFF_MODES); do cp $(BUILD)/handoff/$(TOP)_$${mode}_mode.sdc $(HANDOFF_DIR)/$(NAME)_$$mode.sdc; done
 	cp model/ldc_model.py $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST.sha256
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR), checksums in MANIFEST.sha256"
+	commit=$$(git rev-parse HEAD 2>/dev/null || echo unknown); \
+	state=$$(git status --porcelain 2>/dev/null | grep -q . && echo "with uncommitted changes" || echo clean); \
+	cd $(HANDOFF_DIR) && { \
+	    echo "# Paragonite-LDC hand-off: $(GRADE_TITLE), clk period $(CLK_PERIOD) ps"; \
+	    echo "# commit $$commit ($$state)"; \
+	    echo "# views written from $(BUILD)/final/$(TOP).odb, whose layout was merged into $(NAME).gds sha256 $$(sha256sum $(NAME).gds | cut -d' ' -f1)"; \
+	    sha256sum $$(ls | grep -v '^MANIFEST'); } > MANIFEST.sha256
+	@echo "handoff: $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR), checksums in MANIFEST.sha256"
+	@head -3 $(HANDOFF_DIR)/MANIFEST.sha256
 
 # Whole sign-off of both levels from the sources: layout, the sign-off of the block and of the array, and the
 # project's own checks. The block's sign-off takes SIGNOFF_JOBS cores, and the own checks run beside it.
 SIGNOFF_JOBS ?= 10
 
 signoff:
-	MAKE="$(MAKE)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
+	MAKE="$(MAKE)" GRADE="$(GRADE)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)

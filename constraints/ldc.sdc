@@ -5,7 +5,10 @@
 set_case_analysis 0 [get_ports test_mode]
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# The period of clk in ps: 1000 for the released grade. A faster grade gives its own in LDC_CLK_PERIOD, which
+# make sets for the layout and the grade's sign-off configuration sets for each mode.
+if {[info exists ::env(LDC_CLK_PERIOD)]} { set clk_period $::env(LDC_CLK_PERIOD) } else { set clk_period 1000 }
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -92,7 +95,7 @@ set_input_delay {*}$outside_pclk -min 0 [get_ports presetn]
 # The commit request, acknowledge and status cross between the asynchronous clk and pclk through two-stage
 # synchronizers, and the staging and status words are sampled only behind them. The bound of one clk period keeps
 # each word settled before its synchronized qualifier arrives, and hold between the unrelated clocks is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -2,7 +2,9 @@
 
 # Clocks
 # Each copy's clock pin is a port of its own, and the four are one clock from one source.
-create_clock -name clk -period 1000 [get_ports {clk_0 clk_1 clk_2 clk_3}]
+# The period of clk in ps: 1000 for the released grade, or a faster grade's own from LDC_CLK_PERIOD
+if {[info exists ::env(LDC_CLK_PERIOD)]} { set clk_period $::env(LDC_CLK_PERIOD) } else { set clk_period 1000 }
+create_clock -name clk -period $clk_period [get_ports {clk_0 clk_1 clk_2 clk_3}]
 create_clock -name pclk -period 5000 [get_ports {pclk_0 pclk_1 pclk_2 pclk_3}]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -83,6 +85,6 @@ set_input_delay {*}$outside_pclk -min 0 -add_delay $test_controls
 
 # Resets
 # Each reset is asynchronous to the clocks and enters only the first stage of a synchronizer inside its copy, so
-# only its delay into the copy is bounded (1000 ps, one clk period) and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n_* presetn_*}]
+# only its delay into the copy is bounded (one clk period) and hold is not checked.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n_* presetn_*}]
 set_false_path -hold -from [get_ports {rst_n_* presetn_*}]

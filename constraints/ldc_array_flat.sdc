@@ -6,8 +6,10 @@
 # Clock domain crossings inside each copy
 # The words between clk and pclk are sampled only behind two-stage synchronizers of their qualifiers, so each
 # direction is bounded by one clk period and hold between the unrelated clocks is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The period of clk in ps: 1000 for the released grade, or a faster grade's own from LDC_CLK_PERIOD
+if {[info exists ::env(LDC_CLK_PERIOD)]} { set clk_period $::env(LDC_CLK_PERIOD) } else { set clk_period 1000 }
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 

@@ -49,8 +49,11 @@ set_input_delay {*}$outside_pclk -min 0 $pclk_in
 set_output_delay {*}$outside_pclk -max 4000 $pclk_out
 set_output_delay {*}$outside_pclk -min 0 $pclk_out
 
+# The period of clk in ps: 1000 for the released grade, or a faster grade's own from LDC_CLK_PERIOD
+if {[info exists ::env(LDC_CLK_PERIOD)]} { set clk_period $::env(LDC_CLK_PERIOD) } else { set clk_period 1000 }
+
 # Resets
 # Each reset port still reaches the first stage of its copy's synchronizer and stays asynchronous to the tester
-# clocks, so its delay into the copy is bounded (1000 ps) and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n_* presetn_*}]
+# clocks, so its delay into the copy is bounded (one functional clk period) and hold is not checked.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n_* presetn_*}]
 set_false_path -hold -from [get_ports {rst_n_* presetn_*}]

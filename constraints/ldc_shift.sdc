@@ -52,10 +52,13 @@ set_input_delay {*}$outside_pclk -min 0 $pclk_in
 set_output_delay {*}$outside_pclk -max 4000 $pclk_out
 set_output_delay {*}$outside_pclk -min 0 $pclk_out
 
+# The period of clk in ps: 1000 for the released grade, or a faster grade's own from LDC_CLK_PERIOD
+if {[info exists ::env(LDC_CLK_PERIOD)]} { set clk_period $::env(LDC_CLK_PERIOD) } else { set clk_period 1000 }
+
 # Clock domain crossings
 # No chain mixes the two clocks, and their capture paths cross only through two-stage synchronizers and the words
-# they qualify, so the crossings keep the functional bound of 1000 ps and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# they qualify, so the crossings keep the functional bound of one clk period and no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -9,7 +9,7 @@ file mkdir $array_build/final
 
 # Read the block abstract and the array netlist
 read_lef $tech_lef
-read_lef $view_dir/$top.lef
+read_lef $view_dir/$view_name.lef
 read_verilog $array_build/synth/$array.v
 link_design $array
 set block [ord::get_db_block]

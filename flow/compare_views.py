@@ -16,7 +16,7 @@ def measure(side, corner, args):
     out = Path(args.work) / f"{side}_{corner}.tsv"
     log = out.with_suffix(".log")
     environment = dict(os.environ, COMPARE_SIDE=side, COMPARE_CORNER=corner, COMPARE_HANDOFF=args.handoff,
-                       COMPARE_VIEW=str(Path(args.views) / f"ldc_{corner.lower()}.lib"), COMPARE_OUT=str(out))
+                       COMPARE_VIEW=str(Path(args.views) / f"{args.name}_{corner.lower()}.lib"), COMPARE_OUT=str(out))
     command = ["sta", "-no_splash", "-exit", "-threads", "1", "flow/compare_views.tcl"]
     with open(log, "w") as handle:
         result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
@@ -37,6 +37,7 @@ def measure(side, corner, args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="views")
+    parser.add_argument("--name", default="ldc", help="file name of the views: ldc, or ldc-GRADE for a grade")
     parser.add_argument("--handoff", default="build/ldc/handoff")
     parser.add_argument("--work", default="build/ldc/handoff/compare")
     parser.add_argument("--corners", default=",".join(CORNERS))

@@ -92,6 +92,7 @@ set ::clock_tree_built 1
 unset_input_delay -clock pclk [get_ports {scan_en test_mode}]
 puts "sdc: reading constraints/ldc.sdc after the tree"
 read_sdc constraints/ldc.sdc
+read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency

@@ -153,7 +153,7 @@ if {$side eq "flat"} {
         read_spef -path u_ldc$copy $handoff/${top}_$corner.spef
     }
 } else {
-    read_liberty $view_dir/${top}_[string tolower $corner].lib
+    read_liberty $view_dir/${view_name}_[string tolower $corner].lib
     read_verilog $::env(ARRAY_BUILD)/synth/$array.v
     link_design $array
 }

@@ -23,6 +23,7 @@ proc open_stage {stage {constraints 1}} {
     if {!$constraints} return
     puts "sdc: reading constraints/ldc.sdc"
     read_sdc constraints/ldc.sdc
+    read_flow_constraints
     source $::rc_script
     set_dont_use $::dont_use_layout
 }

@@ -31,6 +31,7 @@ proc open_stage {stage} {
     read_db $build/$stage/$top.odb
     puts "sdc: reading constraints/ldc.sdc"
     read_sdc constraints/ldc.sdc
+    read_flow_constraints
     source $::rc_script
     set_dont_use $::dont_use_layout
 }

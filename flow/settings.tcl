@@ -134,3 +134,26 @@ set rcx_rules $platform/rcx_patterns.rules
 # Array
 # Each array port stands this far outside its copy's pin, joined to it by a stub of the pin's layer.
 set array_port_stub 1.0
+
+# Grade
+# The released grade runs clk at 1000 ps. A faster grade of the same block (make GRADE=1100) is built beside it
+# from the same RTL, and keeps what it alone needs in flow/grade_GRADE.tcl, read last so that it takes precedence:
+# its clock period, its settings and its flow-only constraint files.
+set grade [expr {[info exists ::env(LDC_GRADE)] ? $::env(LDC_GRADE) : ""}]
+set clk_period 1000
+set flow_sdc {}
+set view_name $top
+set view_library $top
+if {$grade ne ""} {
+    source flow/grade_$grade.tcl
+    set view_name $top-$grade
+    set view_library ${top}_$grade
+}
+
+# Read the flow-only constraints of the grade, after the shared ones
+proc read_flow_constraints {} {
+    foreach file $::flow_sdc {
+        puts "sdc: reading $file"
+        read_sdc $file
+    }
+}

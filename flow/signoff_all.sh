@@ -1,13 +1,21 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels
+# Whole sign-off of both levels, at the released grade or at the grade named in GRADE
 
 set -uo pipefail
 threads=${1:-8}
 jobs=${2:-10}
 make_command=${MAKE:-make}
+grade=${GRADE:-}
+suffix=${grade:+-$grade}
+block=ldc$suffix
+array=ldc_array$suffix
+# Each grade's runs, steps and summary stand under its own names
 out=build/signoff
-steps=$out/steps
-summary=$out/summary.txt
+steps=$out/steps$suffix
+summary=$out/summary$suffix.txt
+grade_make=(GRADE="$grade")
+grade_vars=()
+[ -n "$grade" ] && grade_vars=(-D "grade=$suffix")
 mkdir -p "$steps"
 : > "$summary"
 failed=0
@@ -24,7 +32,7 @@ record() {
     say "$name: $verdict ($seconds s)"
 }
 
-# Name a row of signoff/pending that keeps an own check open
+# Name a row of signoff/pending that keeps an own check of this grade open: NAME/CHECK, as ldc/compare_views
 pending_row() {
     awk -v row="$1" '$1 == row { found = 1 } END { exit !found }' signoff/pending
 }
@@ -33,7 +41,7 @@ pending_row() {
 own_check() {
     local name=$1
     shift
-    local row=${name//-/_} log=$steps/$name.log begin verdict
+    local row=$block/${name//-/_} log=$steps/$name.log begin verdict
     begin=$(date +%s)
     say "$name: started, log in $log"
     if "$@" > "$log" 2>&1; then
@@ -52,12 +60,12 @@ own_check() {
     record "$name" "$verdict" $(($(date +%s) - begin))
 }
 
-# Run the sign-off command on one level
+# Run the sign-off command on one level: configuration, then the name of the design at this grade
 level() {
-    local name=$1 log=$steps/signoff_$1.log begin verdict
+    local config=$1 name=$2 log=$steps/signoff_$2.log begin verdict
     begin=$(date +%s)
-    say "$name: signoff run signoff/$name.toml -j $jobs --record, log in $log"
-    signoff run "signoff/$name.toml" -j "$jobs" --record --out "$out/$name" > "$log" 2>&1
+    say "$name: signoff run signoff/$config.toml ${grade_vars[*]} -j $jobs --record, log in $log"
+    signoff run "signoff/$config.toml" "${grade_vars[@]}" -j "$jobs" --record --out "$out/$name" > "$log" 2>&1
     local status=$?
     verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
     if [ -z "$verdict" ]; then
@@ -70,10 +78,10 @@ level() {
 }
 
 # Layout of the block, its views and the array
-say "threads $threads for the layout and own checks, $jobs for each sign-off run"
+say "$block and $array: threads $threads for the layout and own checks, $jobs for each sign-off run"
 begin=$(date +%s)
 say "layout: started, log in $steps/layout.log"
-if ! $make_command THREADS="$threads" final views array > "$steps/layout.log" 2>&1; then
+if ! $make_command "${grade_make[@]}" THREADS="$threads" final views array > "$steps/layout.log" 2>&1; then
     record layout FAIL $(($(date +%s) - begin))
     tail -n 20 "$steps/layout.log"
     exit 1
@@ -82,27 +90,27 @@ record layout PASS $(($(date +%s) - begin))
 
 # The block's sign-off, with the own checks beside it
 own_checks() {
-    own_check check-floorplan $make_command THREADS=4 check-floorplan
-    own_check check-clock $make_command THREADS=4 CLOCK_STAGE=final check-clock
-    own_check check-slvt $make_command THREADS=4 check-slvt
-    own_check check-scan $make_command THREADS=4 check-scan
-    own_check compare-views $make_command THREADS=4 compare-views
-    own_check array-flat $make_command THREADS=4 array-flat
-    own_check check-array-rtl $make_command THREADS=4 check-array-rtl
-    own_check reset-xcheck $make_command THREADS=4 ci-sim
+    own_check check-floorplan $make_command "${grade_make[@]}" THREADS=4 check-floorplan
+    own_check check-clock $make_command "${grade_make[@]}" THREADS=4 CLOCK_STAGE=final check-clock
+    own_check check-slvt $make_command "${grade_make[@]}" THREADS=4 check-slvt
+    own_check check-scan $make_command "${grade_make[@]}" THREADS=4 check-scan
+    own_check compare-views $make_command "${grade_make[@]}" THREADS=4 compare-views
+    own_check array-flat $make_command "${grade_make[@]}" THREADS=4 array-flat
+    own_check check-array-rtl $make_command "${grade_make[@]}" THREADS=4 check-array-rtl
+    own_check reset-xcheck $make_command "${grade_make[@]}" THREADS=4 ci-sim
     [ $failed -eq 0 ]
 }
 own_checks &
 own_pid=$!
-level ldc
+level ldc "$block"
 
 # The array, once the block has passed at its own level
-level ldc_array
+level ldc_array "$array"
 wait $own_pid || failed=1
 
 # Summary
 echo
-echo "Sign-off summary ($(($(date +%s) - started)) s, $threads threads, -j $jobs)"
+echo "Sign-off summary of $block and $array ($(($(date +%s) - started)) s, $threads threads, -j $jobs)"
 cat "$summary"
 if [ $failed -ne 0 ]; then
     say "FAIL: a step failed, or a pending row no longer matches what failed"

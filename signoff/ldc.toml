@@ -1,20 +1,29 @@
 # Paragonite-LDC block: implementation settings
-include = "signoff/ldc.limits.toml"
-design = "design.json"
+# The released 1.0 GHz grade is the default. A faster grade of the same block is signed off with
+# -D grade=-GRADE (make signoff GRADE=GRADE), which names the design ldc-GRADE and reads the grade's own
+# design file, clock period and views from signoff/grade/ldc-GRADE.toml.
+include = ["signoff/ldc.limits.toml", "signoff/grade/ldc$grade.toml"]
+name = "ldc$grade"
 patience = 3
 
-[files]
-synth = "build/ldc/synth/ldc.v"
-def = "build/ldc/final/ldc.def"
-gds = "build/ldc/final/ldc.gds"
+[vars]
+grade = ""
 
+[files]
+synth = "build/ldc$grade/synth/ldc.v"
+def = "build/ldc$grade/final/ldc.def"
+gds = "build/ldc$grade/final/ldc.gds"
+
+# The constraints take the grade's clk period from the environment
 [[mode]]
 name = "func"
 sdc = ["constraints/ldc_func.sdc"]
+vars = { LDC_CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ldc_shift.sdc"]
+vars = { LDC_CLK_PERIOD = "$clk_period" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -124,12 +133,3 @@ reason = "bits 31:30 of an output pixel word are driven 0"
 what = "unread_input"
 names = ["s_axis_tdata[30]", "s_axis_tdata[31]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "bits 31:30 of a source pixel word are ignored, and no register has a field in bits 31:28"
-
-# Hand-off views, committed and rebuilt by make views
-[[rebuilt]]
-committed = "views/ldc.lef"
-built = "build/ldc/views/ldc.lef"
-
-[[rebuilt]]
-committed = "views/ldc_*.lib"
-built = "build/ldc/views/ldc_*.lib"

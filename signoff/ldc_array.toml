@@ -1,31 +1,33 @@
 # Paragonite-LDC four-copy array: implementation settings
-include = "signoff/ldc_array.limits.toml"
-design = "designs/ldc_array.json"
+# The released 1.0 GHz grade is the default; -D grade=-GRADE signs off the array of a faster grade of the block
+# as ldc_array-GRADE, with the design file, clock period and block views of signoff/grade/ldc_array-GRADE.toml.
+include = ["signoff/ldc_array.limits.toml", "signoff/grade/ldc_array$grade.toml"]
+name = "ldc_array$grade"
 # Four copies of a block of about 50,000 cells; the array adds none of its own.
 cells = 200000
 
-[files]
-synth = "build/ldc_array/synth/ldc_array.v"
-def = "build/ldc_array/final/ldc_array.def"
-gds = "build/ldc_array/final/ldc_array.gds"
+[vars]
+grade = ""
 
+[files]
+synth = "build/ldc_array$grade/synth/ldc_array.v"
+def = "build/ldc_array$grade/final/ldc_array.def"
+gds = "build/ldc_array$grade/final/ldc_array.gds"
+
+# The constraints take the grade's clk period from the environment
 [[mode]]
 name = "func"
 sdc = ["constraints/ldc_array_func.sdc"]
+vars = { LDC_CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ldc_array_shift.sdc"]
+vars = { LDC_CLK_PERIOD = "$clk_period" }
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
-
-[[macro]]
-name = "ldc"
-lef = "views/ldc.lef"
-gds = "build/ldc/final/ldc.gds"
-lib = { slow = "views/ldc_ss.lib", typical = "views/ldc_tt.lib", fast = "views/ldc_ff.lib" }
 
 # The array holds no standard cell, so the kit's LVT buffer that drives its ports is loaded by name.
 [[corner]]
