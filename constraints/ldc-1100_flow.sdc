@@ -17,3 +17,13 @@ set_input_delay {*}[at_mean_arrival clk] -max 0 -add_delay $scan_enable
 set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $scan_enable
 set_input_delay {*}[at_mean_arrival pclk] -max 0 -add_delay $scan_enable
 set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay $scan_enable
+
+# Timing bus hold between copies
+# The chip may clock neighbouring copies up to 100 ps apart, and a copy's tbus_in is the neighbour's tbus_out
+# one register earlier, so with the receiving copy's clk 100 ps late the bus keeps positive hold only if the
+# two sides of the block add up to more than that. At 909 ps the repaired pass-through was 30 ps faster than
+# at the released grade, and flat timing of the array read -10.8 ps of hold with the clocks 100 ps apart. The
+# flow therefore asks 40 ps more minimum delay on the input side than the shared hold budget of 0 ps; setup
+# on the bus keeps over 400 ps between copies at SS.
+set bus_in [get_ports {tbus_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min -40 $bus_in
