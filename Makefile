@@ -31,7 +31,7 @@ RTL := $(shell grep -v '^ *$$' $(FILE_LIST) 2>/dev/null)
 SETTINGS := flow/settings.tcl flow/load.tcl constraints/ldc.sdc $(GRADE_FILES)
 STAGES := floorplan scan_swap pdn global gpl place cts grt drt eco final
 
-.PHONY: all synth $(STAGES) check-clock signoff-timing ci-flow ci-equivalence check-floorplan check-scan check-slvt picture clean FORCE
+.PHONY: all synth $(STAGES) ci ci-released ci-grade ci-model ci-sim ci-bench ci-early check-clock signoff-timing ci-flow ci-equivalence check-floorplan check-scan check-slvt picture clean FORCE
 all: place
 
 # Write a stage's input hash, and touch it only when the content changes
@@ -122,11 +122,25 @@ ci-flow: check-floorplan
 ci-equivalence: $(BUILD)/gpl/$(TOP).odb
 	$(call EQUIVALENCE,$(FILE_LIST),$(BUILD)/synth/stages,$(BUILD)/gpl/$(TOP).v,$(BUILD)/equivalence)
 
-# Continuous integration: model, benches, flow through global placement, equivalence, early sign-off
+# Continuous integration. The released grade: model, benches, flow through global placement, equivalence and
+# early sign-off. Beside it, the faster grade (CI_GRADE): its synthesis and flow through global placement, the
+# floorplan check and the early sign-off of both levels, with its log in build/ci-grade.log.
 SIGNOFF_OUT := build/signoff
+CI_GRADE := 1100
 
-ci: ci-model ci-sim ci-bench ci-flow ci-equivalence ci-early
-	@echo "ci: every stage passed"
+ci:
+	@mkdir -p build
+	@echo "ci: grade $(CI_GRADE) beside the released grade, log in build/ci-grade.log"
+	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-released || status=1; \
+	if wait $$grade; then echo "ci: grade $(CI_GRADE) passed"; \
+	else echo "ci: grade $(CI_GRADE) failed"; tail -n 40 build/ci-grade.log; status=1; fi; \
+	[ $$status -eq 0 ] && echo "ci: every stage passed"; exit $$status
+
+ci-released: ci-model ci-sim ci-bench ci-flow ci-equivalence ci-early
+
+ci-grade: ci-flow ci-early
+	@echo "ci: grade $(GRADE) through global placement and its early sign-off passed"
 
 ci-model:
 	python3 -m pytest -q model
