@@ -5,6 +5,8 @@ include = ["signoff/ldc_array.limits.toml", "signoff/grade/ldc_array$grade.toml"
 name = "ldc_array$grade"
 # Four copies of a block of about 50,000 cells; the array adds none of its own.
 cells = 200000
+# The array's deck and flat checks run for most of an hour, and both grades may be judged side by side.
+patience = 3
 
 [vars]
 grade = ""
