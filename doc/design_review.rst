@@ -204,3 +204,84 @@ design, and each has a directed test now.
        ``hi + 63/64`` above, in the RTL and the model.
      - ``model:`` the clamp tests; ``test=clamp`` holds pixels clamped from
        below and from above by less than a row, against the model
+
+The plan of the 1.1 GHz grade (the same block with ``clk`` at 909 ps, built
+beside release 1.0) was read for faults before its first layout. Each item
+below has its fix in the grade as built, and the last column names what
+covers it. G6 was found by the grade's first flat timing of the array, not by
+the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - G1
+     - One sign-off name for both grades: a pending row or a recorded figure
+       of one grade stands under the other.
+     - fixed
+     - The configurations take ``-D grade=-1100``, which names the designs
+       ``ldc-1100`` and ``ldc_array-1100``. Their pending rows, own-check
+       rows (``ldc-1100/CHECK``), output folders, step logs, summary and
+       rows of runs/signoff.csv carry that name; the released grade keeps
+       ``ldc`` and ``ldc_array``.
+     - runs/015-release-1.1: the released grade's ``make signoff`` and the
+       grade's ``make signoff GRADE=1100``, each on a clean checkout of the
+       release commit, each judged against its own rows and records
+   * - G2
+     - Only ``target_ns`` changed, in the shared design file: the power
+       workload runs at 1,000 ps against a 909 ps constraint, or the
+       released grade's constraints miss the new target.
+     - fixed
+     - The grade has design files of its own (designs/ldc-1100.json,
+       designs/ldc_array-1100.json) with ``clk`` at ``period_ns`` and
+       ``target_ns`` 0.909, and the constraints take the period from the
+       grade's configuration. design.json and designs/ldc_array.json are
+       as released.
+     - runs/015-release-1.1: the grade's ``sdc`` check (909 ps against a
+       target of 0.909 ns) and ``power`` check, and the released grade's
+       whole run
+   * - G3
+     - The released grade's rebuild judged only by stage hashes, which leave
+       out the sign-off configurations and other files that it reads.
+     - fixed
+     - The released grade is rebuilt and judged whole from a clean
+       checkout of the release commit, at the 8 layout threads of release
+       1.0, and its ``rebuilt`` and ``record`` checks compare with the
+       committed views and figures of release 1.0.
+     - runs/015-release-1.1, ``make signoff`` of the released grade
+   * - G4
+     - The scan enable's flow budget written into the shared constraints
+       breaks the locked port or maximum-delay limits, or leaves an
+       exception that matches nothing.
+     - fixed
+     - The budget stands in constraints/ldc-1100_flow.sdc, which only the
+       layout reads (flow/grade_1100.tcl); neither sign-off mode nor the
+       hand-off constraints read it.
+     - runs/015-release-1.1: the ``sdc`` and ``exceptions`` checks of both
+       grades
+   * - G5
+     - Two hand-offs with the same file names: views of one grade timed
+       with the GDS of the other.
+     - fixed
+     - The grade's hand-off is build/handoff-1100/, every file and Liberty
+       library carries the grade (``ldc-1100.gds``, ``ldc-1100_ss.lib``,
+       library ``ldc_1100_ss``), and each manifest names its grade, its
+       commit and the checksum of the GDS merged from the layout that its
+       views were written from.
+     - ``make handoff`` and ``make handoff GRADE=1100`` on the release
+       checkouts (runs/015-release-1.1)
+   * - G6
+     - At 909 ps the repaired pass-through of the timing bus was 30 ps
+       faster than at 1.0 GHz, so with the receiving copy's ``clk`` 100 ps
+       late the bus missed hold by 10.8 ps in flat timing of the array.
+     - fixed
+     - The grade's flow-only constraints ask 40 ps more minimum delay on
+       ``tbus_in`` than the shared hold budget of 0 ps, which the hold
+       repair adds on the input side.
+     - ``make array-flat GRADE=1100`` (runs/014-grade-1100, attempt 3, and
+       runs/015-release-1.1)
