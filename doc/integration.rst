@@ -8,12 +8,71 @@ display timing bus passes from each copy to the next across their shared
 edge. The ports and their behaviour are described in "Interface of the ldc
 block".
 
+The macro comes in two grades of the same RTL, function, outline, pins and
+keep-out. The released grade runs ``clk`` at 1.0 GHz. The 1.1 GHz grade,
+``ldc-1100``, is closed with ``clk`` at 909 ps, so that at 1.0 GHz it keeps
+about a tenth of the period in hand, which the chip's voltage-scaling loop can
+trade for supply voltage. Each grade has its own layout, views and hand-off
+folder, and the cell is named ``ldc`` in both.
+
+
+Grades
+------
+
+Time and merge the files of one grade only. A chip that times the views of
+one grade and merges the GDS of the other has timing that no sign-off run
+has seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released grade (1.0 GHz)
+     - 1.1 GHz grade
+   * - Built by
+     - ``make``, ``make handoff``
+     - ``make GRADE=1100``, ``make handoff GRADE=1100``
+   * - ``clk`` period in the constraints
+     - 1,000 ps
+     - 909 ps
+   * - Hand-off folder
+     - build/handoff/
+     - build/handoff-1100/
+   * - File names
+     - ``ldc.gds``, ``ldc.lef``, ``ldc_ss.lib`` and so on
+     - ``ldc-1100.gds``, ``ldc-1100.lef``, ``ldc-1100_ss.lib`` and so on
+   * - Liberty library names
+     - ``ldc_ss``, ``ldc_tt``, ``ldc_ff``
+     - ``ldc_1100_ss``, ``ldc_1100_tt``, ``ldc_1100_ff``
+   * - Committed views
+     - views/ldc.lef, views/ldc_*.lib
+     - views/ldc-1100.lef, views/ldc-1100_*.lib
+   * - Sign-off names
+     - ``ldc``, ``ldc_array``
+     - ``ldc-1100``, ``ldc_array-1100``
+
+The first lines of each folder's MANIFEST.sha256 name the grade and its clock
+period, the commit it was built from (and whether the checkout was clean),
+and the SHA-256 of the GDS, which was merged from the same routed layout that
+the views were written from. ``make handoff`` first checks that the committed
+views equal the ones built from that layout. ``sha256sum -c MANIFEST.sha256``
+in the folder checks every file, and skips the comment lines.
+
+The grade's hand-off constraints keep the shared budgets. Its layout also
+read constraints/ldc-1100_flow.sdc, which sets the scan enable's budget to 0 ps after
+the clocks' mean arrival and asks 40 ps more hold delay on ``tbus_in``; those
+lines make the layout stricter than the budgets and are not part of any
+hand-off file.
+
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the files below from a clean checkout into
-build/handoff/.
+build/handoff/. ``make handoff GRADE=1100`` builds the same files for the
+1.1 GHz grade into build/handoff-1100/, each named with ``ldc-1100`` in place
+of ``ldc`` (``ldc-1100_SS.spef``, ``ldc-1100_func.sdc``); ``ldc_model.py`` is
+the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +114,8 @@ build/handoff/.
      - bit-exact reference model of the streams, which needs only Python 3
    * - ``MANIFEST.sha256``
      - ``make handoff``
-     - SHA-256 checksum of every other file in the folder
+     - the grade, commit and GDS checksum in comment lines, then the
+       SHA-256 checksum of every other file in the folder
 
 The views and constraints rest on these assumptions:
 
@@ -130,12 +190,14 @@ Clocks
 ------
 
 Each copy has separate ``clk`` and ``pclk`` pins. The copy's clock tree adds
-its insertion delay behind each pin, and the views carry it. The table gives
+its insertion delay behind each pin, and the views carry it. The tables give
 the earliest and latest register arrival after the pin for a rising edge with
-a 0 ps transition at the pin, as the views' clock tree tables state them
-(views of release 1.0, commit 4df4565).
+a 0 ps transition at the pin, as the views' clock tree tables state them. The
+released grade's come from the views of release 1.0 (commit 4df4565), which
+release 1.1 rebuilt unchanged; the 1.1 GHz grade's from its views of release
+1.1 (runs/015).
 
-.. list-table::
+.. list-table:: Released grade (1.0 GHz)
    :header-rows: 1
 
    * - Corner
@@ -159,17 +221,56 @@ a 0 ps transition at the pin, as the views' clock tree tables state them
      - 62.4 ps
      - 74.8 ps
 
+.. list-table:: 1.1 GHz grade
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``pclk`` earliest
+     - ``pclk`` latest
+   * - SS
+     - 196.0 ps
+     - 249.8 ps
+     - 106.1 ps
+     - 121.6 ps
+   * - TT
+     - 151.8 ps
+     - 192.6 ps
+     - 82.1 ps
+     - 93.7 ps
+   * - FF
+     - 128.1 ps
+     - 162.1 ps
+     - 68.7 ps
+     - 79.4 ps
+
 Drive the four ``clk`` pins from one source and balance your tree to the pins,
-not to the registers, since the copies have identical trees inside. The arrival
-at the ``clk`` pins of two abutted copies may differ by at most 100 ps,
-because the timing bus spends 550 + 550 ps of the 1,000 ps period outside
-the two copies. The ``pclk`` pins need no matching between copies, since no
-``pclk`` path runs from one copy to another.
+not to the registers, since the copies have identical trees inside. The
+``pclk`` pins need no matching between copies, since no ``pclk`` path runs
+from one copy to another.
+
+The arrival at the ``clk`` pins of two abutted copies may differ by at most
+100 ps, in either direction, in both grades:
+
+- Released grade: the timing bus spends 550 + 550 ps of the 1,000 ps period
+  outside the two copies, so the budgets leave 100 ps for a receiving clock
+  that is early. Hold at FF does not depend on the period: the bus keeps
+  +118.9 ps of hold with the clocks aligned (flat), so a receiving clock up
+  to about 118 ps late still holds.
+- 1.1 GHz grade: at 909 ps the same budgets leave 191 ps for a receiving
+  clock that is early, but hold at FF is still what bounds the difference.
+  The bus keeps +123.3 ps of hold with the clocks aligned (flat), so keep
+  the difference to 100 ps, as for the released grade, and do not spend the
+  extra setup room on it.
 
 ``make array-flat`` times the timing bus between copies with the next copy's
-``clk`` 100 ps early and 100 ps late. In release 1.0 the bus keeps +352.9 ps
-of setup at SS with the receiving clock early and +18.9 ps of hold at FF with
-it late (flat, runs/013).
+``clk`` 100 ps early and 100 ps late. With the receiving clock early the bus
+keeps +352.9 ps of setup at SS in the released grade (runs/013) and
++303.2 ps in the 1.1 GHz grade; with it late it keeps +18.9 ps and +23.3 ps
+of hold at FF (flat, runs/015). The views read the grade's bus hold 11.5 ps
+higher than flat timing (+34.8 ps with the clock late), so judge the
+difference between copies by the flat figure.
 
 
 Resets
@@ -196,7 +297,8 @@ In the block's constraints each reset pin keeps the budget of any other
 input, 500 ps after the mean clock arrival, with its hold check, into the
 first stage of its synchronizer (section Resets of constraints/ldc.sdc). The
 views carry this check unchanged. ``ldc_array`` bounds each reset port by a
-1.0 ns maximum delay into its copy instead, with no hold check, since the
+maximum delay of one ``clk`` period (1.0 ns, or 909 ps in the 1.1 GHz grade)
+into its copy instead, with no hold check, since the
 reset is asynchronous to the copy's clock.
 
 
@@ -205,7 +307,8 @@ Scan
 
 Each copy has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. No
 chain mixes the two clocks. The lengths below come from the chains stitched
-at global placement in release 1.0 (commit 4df4565).
+at global placement in release 1.0 (commit 4df4565); the 1.1 GHz grade's
+chains have the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +342,7 @@ at global placement in release 1.0 (commit 4df4565).
      - as the system needs
      - 1
    * - ``clk``, ``pclk``
-     - 1.0 ns and 5.0 ns
+     - 1.0 ns (909 ps in the 1.1 GHz grade) and 5.0 ns
      - 10 ns or slower
 
 The shift constraints (``ldc_shift.sdc``) time every port with the tester's
@@ -301,45 +404,65 @@ within each copy and 0.5% within ``ldc_array``.
 Figures and margins
 -------------------
 
-The figures come from release 1.0 (``make signoff`` on a clean checkout of
-commit 4df4565, runs/013).
+The released grade's figures come from release 1.0 (``make signoff`` on a
+clean checkout of commit 4df4565, runs/013), which release 1.1 rebuilt and
+judged again with the same results. The 1.1 GHz grade's come from ``make
+signoff GRADE=1100`` on a clean checkout of commit 7ce28d3 (runs/015).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Released grade (1.0 GHz)
+     - 1.1 GHz grade
      - Source
    * - Power of one copy, worst-case workload
      - 37.30 mW, 24.0 mW of it in the SRAMs
-     - ``signoff run signoff/ldc.toml``
-   * - Power of ``ldc_array``, four copies
+     - 40.52 mW, 26.2 mW of it in the SRAMs, with ``clk`` at 909 ps
+     - the block's sign-off
+   * - Power of the array, four copies
      - 149.19 mW (each copy counted with its own 37.30 mW)
-     - ``signoff run signoff/ldc_array.toml``
+     - 162.06 mW (each copy counted with its own 40.52 mW)
+     - the array's sign-off
    * - Static drop within a copy
      - VDD 1.97%, VSS 1.30% (limit 2.5%)
-     - ``signoff run signoff/ldc.toml``
+     - VDD 1.95%, VSS 1.37%
+     - the block's sign-off
+   * - Setup slack inside a copy at SS
+     - +55.1 ps
+     - +34.1 ps
+     - the block's sign-off
    * - Hold slack inside a copy at FF
      - +13.2 ps (sign-off), +13.6 ps in the flat array
-     - ``signoff run signoff/ldc.toml``, ``make array-flat``
+     - +7.3 ps (sign-off), +9.0 ps in the flat array
+     - the block's sign-off, ``make array-flat``
    * - Port times of the views against the block's timing
      - within 1.70 ps at SS, 1.87 ps at TT and 1.78 ps at FF
+     - within 6.85 ps at SS, 6.42 ps at TT and 5.63 ps at FF, the largest
+       at the ``tbus_in`` pins
      - ``make compare-views``
    * - Timing bus, receiving ``clk`` 100 ps late, hold at FF
      - +18.9 ps flat, +21.2 ps with the views
+     - +23.3 ps flat, +34.8 ps with the views
      - ``make array-flat``
    * - Timing bus, receiving ``clk`` 100 ps early, setup at SS
      - +352.9 ps flat, +348.0 ps with the views
+     - +303.2 ps flat, +298.0 ps with the views
      - ``make array-flat``
 
-Two of these are margins that the chip must not consume. Hold inside a copy
-was signed off at +13.2 ps with ``BUFx4_ASAP7_75t_L`` driving the clock
-pins. A slower clock edge at a pin spends that margin, and the views cannot
-show it, because they hold no path between the copy's registers. The views
-agree with the block's timing within 1.9 ps at every port and corner, so
-keep at least that much slack at every port of a copy when you time the chip
-with them.
+These are margins that the chip must not consume:
 
-With the receiving copy's ``clk`` 100 ps late, hold on the timing bus keeps
-+18.9 ps at FF, so the 100 ps allowed between abutted copies is the limit to
-keep; the copies' trees themselves are identical.
+- Hold inside a copy was signed off at +13.2 ps in the released grade and
+  +7.3 ps in the 1.1 GHz grade, with ``BUFx4_ASAP7_75t_L`` driving the clock
+  pins. A slower clock edge at a pin spends that margin, and the views cannot
+  show it, because they hold no path between the copy's registers.
+- The views agree with the block's timing within 1.9 ps (released grade) and
+  6.9 ps (1.1 GHz grade) at every port and corner, so keep at least that
+  much slack at every port of a copy when you time the chip with them. In
+  the 1.1 GHz grade the views read the ``tbus_in`` setup times up to 6.9 ps
+  higher than the block and their hold times up to 6.1 ps lower, at the hold
+  delay cells on those inputs.
+- With the receiving copy's ``clk`` 100 ps late, hold on the timing bus keeps
+  +18.9 ps (released grade) and +23.3 ps (1.1 GHz grade) at FF in flat
+  timing, so the 100 ps allowed between abutted copies is the limit to keep
+  in both grades; the copies' trees themselves are identical.

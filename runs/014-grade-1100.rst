@@ -17,9 +17,12 @@ placement, clock tree or SLVT use.
 Attempt 1: synthesis and repair at 909 ps
 -----------------------------------------
 
-Commit f9c170b with the shared constraints alone (the scan enable still at its
-500 ps budget on both clocks). Synthesis at 909 ps gave 53,990 cells, 3.9% of
-them SLVT (53,682 and 2.9% at 1.0 GHz).
+The working tree just before commit f9c170b, with the shared constraints alone
+(the scan enable still at its 500 ps budget on both clocks). Its synthesis
+still bounded the clock crossings at 1,000 ps, which f9c170b sets to one
+``clk`` period, and gave 54,656 cells, 4.0% of them SLVT. From attempt 2 on,
+synthesis at 909 ps gives 53,990 cells, 3.9% SLVT (53,682 and 2.9% at
+1.0 GHz).
 
 The clock tree stage read -43.0 ps of setup and -142 ns of total negative
 slack, nearly all of it on ``scan_en``. The flow leaves the scan enable free
@@ -69,9 +72,10 @@ The worst paths at global route moved to ``u_poly_b.y_sum[3]``,
 ``row_seq[3]``, all at +33 to +38 ps; the scan enable's paths kept +189 ps.
 
 The sign-off command's whole run on this layout (``signoff run
-signoff/ldc.toml -D grade=-1100 -j 7``) passed every timing check: setup
-+42.0 ps at SS (``u_writer.row_seq[0]`` to ``u_writer.head_pixel[9]``), hold
-+13.5 ps at FF. The project's own checks passed too, except ``make
+signoff/ldc.toml -D grade=-1100 -j 7``, without ``--record``) passed 29
+checks, and failed only ``record``, since runs/signoff.csv had no row for
+``ldc-1100`` yet. Setup +42.0 ps at SS (``u_writer.row_seq[0]`` to
+``u_writer.head_pixel[9]``), hold +13.5 ps at FF, power 40.55 mW. The project's own checks passed too, except ``make
 array-flat GRADE=1100``: the timing bus between copies kept +444.7 ps of setup
 and +89.2 ps of hold aligned, but with the receiving copy's ``clk`` 100 ps late
 its hold read -10.8 ps flat (views +0.1 ps). Release 1.0 read +18.9 ps there:

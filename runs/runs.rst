@@ -130,3 +130,49 @@ Runs
      - none
      - 0 (router and drc)
      - 12,236 cells and 22,344 SRAM, 57.3% utilization
+   * - 014-grade-1100, attempt 1
+     - working tree before f9c170b, ``GRADE=1100``
+     - global route (stopped)
+     - -0.2 (SS, router, ``scan_en``); +3.7 at the worst register
+     - -0.4
+     - +15.0 (FF, router)
+     - none
+     - not routed
+     - 34,696 um2 cells and SRAMs
+   * - 014-grade-1100, attempt 2
+     - f9c170b with the scan enable's flow budget
+     - final, views, whole sign-off of ``ldc-1100``, own checks
+     - +35.6 (SS, router); +42.0 (SS, sign-off)
+     - 0
+     - +13.8 (FF, router); +13.5 (FF, sign-off); bus with clk 100 ps late
+       -10.8 (flat)
+     - none
+     - 0 (router and drc)
+     - 34,665 um2 cells and SRAMs
+   * - 014-grade-1100, attempt 3
+     - 82a53b9, ``GRADE=1100``
+     - final, views, array, ``make array-flat``
+     - +27.6 (SS, router)
+     - 0
+     - +9.0 (FF, router); bus with clk 100 ps late +23.3 (flat)
+     - none
+     - 0 (router)
+     - 34,500 um2 cells and SRAMs
+   * - 015-release-1.1 (released grade)
+     - 7ce28d3, clean checkout, ``make signoff`` and ``make handoff``
+     - clean checkout to GDS and both whole sign-offs: ldc SIGNOFF PASS, ldc_array SIGNOFF OPEN (three tool rows); the DEF of release 1.0
+     - +55.1 (SS, sign-off); +452.9 between copies (flat)
+     - 0
+     - +13.2 (FF, sign-off); +118.9 between copies (flat)
+     - none
+     - 0 (router and drc)
+     - 12,236 cells and 22,344 SRAM, 57.3% utilization
+   * - 015-release-1.1 (1.1 GHz grade)
+     - 7ce28d3, clean checkout, ``make signoff GRADE=1100`` and ``make handoff GRADE=1100``
+     - clean checkout to GDS and both whole sign-offs at 909 ps: ldc-1100 SIGNOFF PASS, ldc_array-1100 SIGNOFF OPEN (three tool rows)
+     - +34.1 (SS, sign-off); +403.2 between copies (flat)
+     - 0
+     - +7.3 (FF, sign-off); +123.3 between copies (flat)
+     - none
+     - 0 (router and drc)
+     - 11,973 cells and 22,344 SRAM, 56.9% utilization

@@ -14,6 +14,21 @@ ldc,setup_slack_ns,0.055081
 ldc,synth_cells,53682
 ldc,timed_endpoints,68069
 ldc,wire_length_um,732893
+ldc-1100,bench_shared_pixels_per_cycle,1
+ldc-1100,bench_worst_row_pixels_per_cycle,0.9968
+ldc-1100,cell_area_um2,11973.4
+ldc-1100,core_area_um2,60664.8
+ldc-1100,die_area_um2,62855.3
+ldc-1100,excepted_endpoints,3408
+ldc-1100,exceptions,13
+ldc-1100,hold_slack_ns,0.007312
+ldc-1100,max_delays_ns,0.909
+ldc-1100,period_ns,0.909
+ldc-1100,power_mw,40.5157
+ldc-1100,setup_slack_ns,0.034141
+ldc-1100,synth_cells,53990
+ldc-1100,timed_endpoints,68069
+ldc-1100,wire_length_um,754696
 ldc_array,cell_area_um2,0
 ldc_array,core_area_um2,254284
 ldc_array,die_area_um2,254284
@@ -27,3 +42,16 @@ ldc_array,setup_slack_ns,-0.133602
 ldc_array,synth_cells,0
 ldc_array,timed_endpoints,1784
 ldc_array,wire_length_um,854.368
+ldc_array-1100,cell_area_um2,0
+ldc_array-1100,core_area_um2,254284
+ldc_array-1100,die_area_um2,254284
+ldc_array-1100,excepted_endpoints,32
+ldc_array-1100,exceptions,8
+ldc_array-1100,hold_slack_ns,-0.152712
+ldc_array-1100,max_delays_ns,0.909
+ldc_array-1100,period_ns,0.909
+ldc_array-1100,power_mw,162.063
+ldc_array-1100,setup_slack_ns,-0.126131
+ldc_array-1100,synth_cells,0
+ldc_array-1100,timed_endpoints,1784
+ldc_array-1100,wire_length_um,854.368
