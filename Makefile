@@ -31,7 +31,7 @@ RTL := $(shell grep -v '^ *$$' $(FILE_LIST) 2>/dev/null)
 SETTINGS := flow/settings.tcl flow/load.tcl constraints/ldc.sdc $(GRADE_FILES)
 STAGES := floorplan scan_swap pdn global gpl place cts grt drt eco final
 
-.PHONY: all synth $(STAGES) ci ci-released ci-grade ci-model ci-sim ci-bench ci-early check-clock signoff-timing ci-flow ci-equivalence check-floorplan check-scan check-slvt picture clean FORCE
+.PHONY: all synth $(STAGES) spare-table check-spares base-digest check-base-digest ci ci-released ci-grade ci-model ci-sim ci-bench ci-early check-clock signoff-timing ci-flow ci-equivalence check-floorplan check-scan check-slvt picture clean FORCE
 all: place
 
 # Write a stage's input hash, and touch it only when the content changes
@@ -80,7 +80,7 @@ $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,floorplan))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(TOP).odb,scan_swap))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb,pdn))
 $(eval $(call layout_stage,global,$(BUILD)/pdn/$(TOP).odb,gpl))
-$(eval $(call layout_stage,gpl,$(BUILD)/global/$(TOP).odb $(BUILD)/synth/synchronizers.txt,scan_stitch))
+$(eval $(call layout_stage,gpl,$(BUILD)/global/$(TOP).odb $(BUILD)/synth/synchronizers.txt flow/spares.tcl,scan_stitch))
 $(eval $(call layout_stage,place,$(BUILD)/gpl/$(TOP).odb,place))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(TOP).odb flow/load_corners.tcl,cts))
 $(eval $(call layout_stage,grt,$(BUILD)/cts/$(TOP).odb flow/load_corners.tcl,grt))
@@ -192,6 +192,34 @@ check-scan: $(BUILD)/final/$(TOP).odb
 # SLVT share of the final netlist
 check-slvt: $(BUILD)/final/$(TOP).odb
 	python3 flow/check_slvt.py $(BUILD)/final/$(TOP).v
+
+# Spare table of the final layout, committed under spares/, and its check against the committed one
+SPARE_BUILD := $(BUILD)/final/spares
+SPARE_FILES := $(NAME).csv $(NAME)_clusters.csv
+
+$(SPARE_BUILD)/$(NAME).csv: $(BUILD)/final/$(TOP).odb flow/spare_table.py flow/settings.tcl
+	@mkdir -p $(SPARE_BUILD)
+	python3 flow/spare_table.py $(BUILD)/final/$(TOP).def --instances $@ --clusters $(SPARE_BUILD)/$(NAME)_clusters.csv
+
+spare-table: $(SPARE_BUILD)/$(NAME).csv
+	@mkdir -p spares
+	for file in $(SPARE_FILES); do cp $(SPARE_BUILD)/$$file spares/$$file; done
+
+check-spares: $(SPARE_BUILD)/$(NAME).csv
+	for file in $(SPARE_FILES); do diff -u spares/$$file $(SPARE_BUILD)/$$file || \
+	    { echo "check-spares: spares/$$file differs from the table of $(BUILD)/final/$(TOP).def"; exit 1; }; done
+	@echo "check-spares: the spare table of $(BUILD)/final/$(TOP).def matches spares/"
+
+# Digest of the final layout's base layers, committed at a release under eco/base/, and its check
+BASE_DIGEST := eco/base/$(NAME).digest
+RELEASE ?= 1.2
+
+base-digest: $(BUILD)/final/$(TOP).odb
+	@mkdir -p eco/base
+	python3 flow/base_digest.py $(BUILD)/final/$(TOP).def --write $(BASE_DIGEST) --label "base layers of $(NAME), release $(RELEASE)"
+
+check-base-digest: $(BUILD)/final/$(TOP).odb
+	python3 flow/base_digest.py $(BUILD)/final/$(TOP).def --check $(BASE_DIGEST)
 
 # Picture of the placed layout
 picture: $(BUILD)/place/$(TOP).odb
@@ -337,3 +365,4 @@ SIGNOFF_JOBS ?= 10
 
 signoff:
 	MAKE="$(MAKE)" GRADE="$(GRADE)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
+include eco/eco.mk

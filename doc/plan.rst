@@ -596,6 +596,113 @@ source stream, clocks, resets, test ports and the register port on the north
 edge, and the output stream on the south edge. Signals route on M1 to M7.
 
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a small logic
+change after tape-out needs new metal and via masks only. They are sized
+against a generic change: one staged APB field of up to 16 bits, taken
+through the frame commit into any unit of ``clk``, with a flag pipelined up
+to eight stages, and about 60 gates of logic anywhere. Spare flops take the
+free-running clocks, so every staged, slot or pipeline bit needs a hold mux
+(an AOI22 or OAI22, whose inversion the flop's QN output undoes) and a gate
+for its synchronous reset (NAND2 or NOR2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the change
+     - pclk flops
+     - clk flops
+     - AOI22 or OAI22
+     - NAND2 or NOR2
+   * - Staging word, 16 bits, with write decode
+     - 16
+     -
+     - 16
+     - 20
+   * - Read-back into the read data mux
+     -
+     -
+     - 16
+     -
+   * - Two configuration slots of 16 bits
+     -
+     - 32
+     - 32
+     - 32
+   * - Slot select at the unit
+     -
+     -
+     - 16
+     -
+   * - Flag pipeline, 8 stages
+     -
+     - 8
+     - 8
+     - 8
+   * - Total
+     - 16
+     - 40
+     - 88
+     - 60
+
+The 60 further gates may be of any kind. The clusters stand on a lattice over
+the standard-cell area: the gaps between SRAM columns and the strip above
+them are each cut into equal cells at most 36 um wide, and each cell gets a
+cluster at its centre, 39 in all. A point that falls into the keep-out moves
+west out of it. Every cluster holds three ``clk`` flops (SDFHx1, the kind of
+the configuration registers), two NAND2, two NOR2, three AOI22, two OAI22, one
+XOR2, two INVx1, one INVx2, one BUFx2, one BUFx4 and the hold buffers HB1xp67
+and HB3xp67, all in LVT. The four clusters nearest the staging registers hold
+six ``pclk`` flops and two ``clk`` flops in place of the three. Tie cells
+(TIELOx1, one for each 24 inputs) hold every data input low, and outputs are
+open. Each spare flop is a sink of its clock tree and a link of a scan chain,
+with its scan enable taken from the nearest functional scan flop's, so a
+metal-only change moves no clock sink and breaks no chain.
+
+All spare instances are named ``spare_cNN_CELL[_CLOCK]_N``. The layout flow
+adds them to the first global placement ahead of scan stitching (the
+cells of a cluster in rows around its point), legalizes them with the other
+cells and fixes them in place. The gates and ties are marked dont_touch, so
+no repair changes them; the flops are left free for the tree builder, and
+their fixed place keeps them from moving. The spare table in spares/ lists
+every spare instance and every cluster, and ``python3 flow/spare_query.py
+DEF --instance NAME`` (or ``--point X Y``) gives the nearest free spares of
+each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Supply
+     - Generic change
+     - Margin
+   * - pclk flops
+     - 24
+     - 16
+     - 8
+   * - clk flops
+     - 113
+     - 40
+     - 73
+   * - AOI22 and OAI22
+     - 195
+     - 88
+     - 107
+   * - NAND2 and NOR2
+     - 156
+     - 60
+     - 96
+   * - All gates (XOR2, inverters, buffers and hold buffers included)
+     - 663
+     - 208
+     - 455
+
+The pclk flops have the least margin: a staged field wider than 24 bits
+would have to take ``clk`` flops further from the register file, with a
+crossing of its own.
+
 Power grid
 ----------
 

@@ -16,6 +16,9 @@ proc is_synchronizer {name} {
     return 0
 }
 
+# Add the spare cells, whose flops join the chains
+source flow/spares.tcl
+
 # Sort the scan flops by clock
 set flops [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
@@ -108,6 +111,9 @@ if {$tree_fanout > $scan_fanout_limit} { error "scan_stitch: scan enable net wit
 # Legalize, then check the placement and the constraints
 global_connect
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match "spare_*" [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -80,6 +80,24 @@ set strap_top_pitch 30.0
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
+# Spare cells
+# Sized against a change of one staged field of up to 16 bits, carried through the commit into a unit of clk,
+# with a flag pipelined up to eight stages and about 60 gates of logic (doc/plan.rst, Spare cells).
+set spare_pitch 36.0
+set spare_min_gap 10.0
+set spare_keepout_margin 3.0
+set spare_row_width 4.0
+set spare_flavour _ASAP7_75t_L
+set spare_flop SDFHx1
+set spare_flops 3
+set spare_gates {NAND2x1 2 NOR2x1 2 AOI22x1 3 OAI22x1 2 XOR2x1 1 INVx1 2 INVx2 1 BUFx2 1 BUFx4 1 HB1xp67 1 HB3xp67 1}
+set spare_tie TIELOx1
+set spare_tie_fanout 24
+# The clusters nearest the staging registers carry pclk flops for a new register of the APB side.
+set spare_register_pattern {u_regs.g_staged*}
+set spare_register_clusters 4
+set spare_register_flops {pclk 6 clk 2}
+
 # Placement
 set place_density 0.62
 set dont_use_layout {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*}

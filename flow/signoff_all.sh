@@ -94,6 +94,8 @@ own_checks() {
     own_check check-clock $make_command "${grade_make[@]}" THREADS=4 CLOCK_STAGE=final check-clock
     own_check check-slvt $make_command "${grade_make[@]}" THREADS=4 check-slvt
     own_check check-scan $make_command "${grade_make[@]}" THREADS=4 check-scan
+    own_check check-spares $make_command "${grade_make[@]}" THREADS=4 check-spares
+    own_check check-base-digest $make_command "${grade_make[@]}" THREADS=4 check-base-digest
     own_check compare-views $make_command "${grade_make[@]}" THREADS=4 compare-views
     own_check array-flat $make_command "${grade_make[@]}" THREADS=4 array-flat
     own_check check-array-rtl $make_command "${grade_make[@]}" THREADS=4 check-array-rtl
