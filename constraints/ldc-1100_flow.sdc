@@ -23,7 +23,11 @@ set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay $scan_enable
 # one register earlier, so with the receiving copy's clk 100 ps late the bus keeps positive hold only if the
 # two sides of the block add up to more than that. At 909 ps the repaired pass-through was 30 ps faster than
 # at the released grade, and flat timing of the array read -10.8 ps of hold with the clocks 100 ps apart. The
-# flow therefore asks 40 ps more minimum delay on the input side than the shared hold budget of 0 ps; setup
-# on the bus keeps over 400 ps between copies at SS.
+# flow therefore asks both sides for more than the shared hold budget of 0 ps: 20 ps on the input side and
+# 75 ps on the output side, whose clock-to-output path already gave 58 ps at FF. Putting the whole extra
+# delay on the input side made that side's setup the grade's worst path (+34.1 ps at SS), while the output
+# side kept +117 ps.
 set bus_in [get_ports {tbus_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -min -40 $bus_in
+set bus_out [get_ports {tbus_out[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 $bus_in
+set_output_delay {*}[at_mean_arrival clk] -min -75 $bus_out
