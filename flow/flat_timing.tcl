@@ -152,6 +152,22 @@ if {$side eq "flat"} {
     for {set copy 0} {$copy < $copies} {incr copy} {
         read_spef -path u_ldc$copy $handoff/${top}_$corner.spef
     }
+
+    # Join each bus net's two halves, one in each copy's parasitics. Read per copy, the halves meet at no
+    # resistor, so the timer drops the wire between the copies, which held 3 to 22 ps of the grade's bus hold at FF.
+    file mkdir $work
+    set bus_nets $work/bus_nets_$corner.txt
+    set handle [open $bus_nets w]
+    for {set copy 0} {$copy < $copies - 1} {incr copy} {
+        foreach pin [get_pins u_ldc[expr {$copy + 1}]/tbus_in*] {
+            regexp {\[(\d+)\]$} [get_full_name $pin] -> bit
+            puts $handle "$copy $bit [get_full_name [get_nets -of_objects $pin]]"
+        }
+    }
+    close $handle
+    set bus_spef $work/bus_nets_$corner.spef
+    puts [exec python3 flow/join_bus_spef.py --spef $handoff/${top}_$corner.spef --nets $bus_nets --out $bus_spef]
+    read_spef $bus_spef
 } else {
     read_liberty $view_dir/${view_name}_[string tolower $corner].lib
     read_verilog $::env(ARRAY_BUILD)/synth/$array.v
