@@ -1,0 +1,32 @@
+# ECO trees
+
+ECO ?= mask
+ECO_SRC := build/eco/$(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_OUT := $(abspath build/signoff/eco_$(ECO)_bench)
+
+.PHONY: eco-copy eco-bench
+
+# Copy the tracked files as they stand and apply the patches, failing on any hunk that does not fit exactly
+eco-copy:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-copy: no patches in eco/$(ECO)"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git ls-files -z | xargs -0 cp -P --parents -t $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco-copy: applying $$patch"; \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --fuzz=0 --batch < $$patch; \
+	done
+	@echo "eco-copy: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# Judge the copy's function from its own report, since a run that fails still writes one
+eco-bench: eco-copy
+	cd $(ECO_SRC) && signoff run signoff/ldc.toml --only design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(ECO_OUT) || true
+	python3 -c "import json, sys; report = json.load(open('$(ECO_OUT)/report.json')); \
+	    failed = [name for name, check in report['checks'].items() if check['status'] not in ('pass', 'n/a')]; \
+	    print('eco-bench: verdict', report['verdict'] + ', checks not passed:', ' '.join(failed) or 'none'); \
+	    sys.exit(report['verdict'] not in ('PASS', 'PARTIAL') or bool(failed))"
+	cd $(ECO_SRC) && python3 -m pytest -q model
+	cd $(ECO_SRC) && python3 model/gen_cases.py --check
+	@echo "eco-bench: $(ECO) passed"
