@@ -285,3 +285,65 @@ the reading.
        repair adds on the input side.
      - ``make array-flat GRADE=1100`` (runs/014-grade-1100, attempt 3, and
        runs/015-release-1.1)
+
+The plan of releases 1.2 and 1.2.1 (spare cells in the base layers of both
+grades, then a lens-circle mask made in metal only) was read for faults before
+the spares went in. Each item below names its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - S1
+     - The change first planned, a fill level for black pixels, needs the
+       frame's configuration at the interpolators, where no pixel knows its
+       frame: frame N's last rows leave after frame N+1's commit is taken.
+     - fixed
+     - The mask is applied where the frame's configuration slot is known,
+       in the coordinate generator, from the slot bit that each pixel
+       carries, and travels with the pixel as a flag.
+     - the patched bench (eco/mask): limits that change between frames
+       whose rows overlap, short frames back to back with the output stalled
+   * - S2
+     - A generic spare rule gave a few ``pclk`` flops against ten needed by
+       the first planned change, and no mux cells, while spare flops on
+       free-running trees need hold muxes and reset gating.
+     - fixed
+     - The spares are sized against a stated generic change, with both
+       clocks in the clusters beside the register file and AOI22 and OAI22
+       in every cluster; the margin is recorded (doc/plan.rst, Spare
+       cells).
+     - ``make check-spares`` on each grade's final layout, and the ECO's
+       count of spares used
+   * - S3
+     - "Resynthesize and map the difference" gives no patch, since
+       synthesis renames every gate, and equivalence register by register
+       fixes where new logic must sit.
+     - fixed
+     - The ECO netlist is designed cone by cone from the spare table first,
+       and the patched RTL is written in that form, with its new logic off
+       the critical paths.
+     - the ``equiv`` and ``rtl`` checks of the ECO's sign-off
+       configuration
+   * - S4
+     - Editing rtl/ and tb/ in place breaks the lock and the
+       specification's ECO rule, and a ``[frozen]`` start rebuilt by the
+       same run proves nothing about the released masks.
+     - fixed
+     - The change is a set of patches in eco/ that make applies to a copy,
+       and the base is rebuilt from the same tree and thread count and
+       compared with the digest committed at release 1.2 (eco/base/).
+     - the ``lock`` check, and ``make check-base-digest`` on each grade
+   * - S5
+     - The ECO's reroute moves untouched nets and clock trunks, which the
+       ``[frozen]`` clock-tree check does not see, and the 1.1 GHz grade
+       has +7.3 ps of hold with no delay cell among the spares.
+     - fixed
+     - Only the changed nets are rerouted, with a goal on the number of
+       rerouted nets, and every cluster holds two hold buffers.
+     - the ``frozen`` check's figures and hold at FF of the ECO's sign-off
