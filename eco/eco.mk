@@ -23,6 +23,7 @@ eco-copy:
 eco-bench: eco-copy
 	cd $(ECO_SRC) && signoff run signoff/ldc.toml --only design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(ECO_OUT) || true
+	test -f $(ECO_OUT)/report.json || { echo "eco-bench: the sign-off wrote no report"; exit 1; }
 	python3 -c "import json, sys; report = json.load(open('$(ECO_OUT)/report.json')); \
 	    failed = [name for name, check in report['checks'].items() if check['status'] not in ('pass', 'n/a')]; \
 	    print('eco-bench: verdict', report['verdict'] + ', checks not passed:', ' '.join(failed) or 'none'); \
