@@ -366,3 +366,4 @@ SIGNOFF_JOBS ?= 10
 signoff:
 	MAKE="$(MAKE)" GRADE="$(GRADE)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
 include eco/eco.mk
+include eco/layout.mk
