@@ -31,3 +31,20 @@ eco-bench: eco-copy
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check
 	@echo "eco-bench: $(ECO) passed"
+
+# Synthesis of the patched RTL, run in the copy into this tree's build folder under the change's name
+# (build/ldc-mask, build/ldc-1100-mask), which the change's sign-off reads as its synthesized netlist
+ECO_NAME := $(NAME)-$(ECO)
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SIGNOFF_OUT := $(abspath build/signoff/$(ECO_NAME))
+
+.PHONY: eco-synth eco-signoff
+
+eco-synth: eco-copy
+	ln -sfn $(abspath build) $(ECO_SRC)/build
+	$(MAKE) -C $(ECO_SRC) --no-print-directory GRADE=$(GRADE) BUILD=$(ECO_BUILD) THREADS=$(THREADS) synth
+
+# Sign-off of the changed layout, from the copy, whose configuration freezes the base of release 1.2
+eco-signoff:
+	test -d $(ECO_SRC) || { echo "eco-signoff: no copy in $(ECO_SRC); run make eco-synth first"; exit 1; }
+	cd $(ECO_SRC) && signoff run signoff/ldc-$(ECO).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)

@@ -1,0 +1,28 @@
+# Paragonite-LDC block with the lens-circle mask, made in metal only on release 1.2
+# Run from the patched copy that make eco-copy writes (build/eco/mask/src), whose RTL, bench, model and
+# specification carry the change. -D grade=-1100 judges the change on the 1.1 GHz grade.
+include = ["signoff/ldc.limits.toml", "signoff/grade/ldc$grade-mask.toml", "signoff/ldc_common.toml"]
+name = "ldc$grade-mask"
+patience = 3
+
+[vars]
+grade = ""
+
+# The resynthesized patched RTL, and the layout of release 1.2 with the change in its wires and vias
+[files]
+synth = "build/ldc$grade-mask/synth/ldc.v"
+def = "build/ldc$grade-mask/final/ldc.def"
+gds = "build/ldc$grade-mask/final/ldc.gds"
+
+# Every cell, fill and tap stays where release 1.2 put it; only wires and vias up to M7 change
+[frozen]
+start = "build/ldc$grade/final/ldc.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the change reconnects spare cells of the base layers with new metal and vias on M1 to M7"
+
+# The new staging register crosses to clk as the other staging words do
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rho_max_staged*"]
+reason = "the RHO_MAX staging word is held stable while the synchronized commit request that loads it into a slot is high"
