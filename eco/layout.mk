@@ -14,7 +14,7 @@ $(ECO_BUILD)/options.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Route the change on the released base layout, whose base layers must match the committed digest first
-$(ECO_BUILD)/final/$(TOP).odb: $(ECO_BASE) $(ECO_BUILD)/options.txt flow/eco_metal.tcl $(ECO_NETLIST) \
+$(ECO_BUILD)/final/$(TOP).odb: $(ECO_BASE) $(ECO_BUILD)/options.txt flow/eco_metal.tcl flow/eco_spare_repair.tcl $(ECO_NETLIST) \
     flow/load_corners.tcl $(SETTINGS)
 	python3 flow/base_digest.py $(BUILD)/final/$(TOP).def --check eco/base/$(NAME).digest
 	@mkdir -p $(@D)

@@ -124,6 +124,7 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     }
 }
 source $change
+source flow/eco_spare_repair.tcl
 foreach object $untouchable {
     $object setDoNotTouch 1
 }
