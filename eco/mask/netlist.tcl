@@ -557,15 +557,6 @@ foreach entry $cuts {
     puts "mask: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from $old to [[dict get $net $signal] getName]"
 }
 
-# Name the spare flops after the registers they carry, as synthesis of the changed RTL names them, so that the
-# equivalence check pairs them by name
-foreach role [lsort [dict keys $register_names]] {
-    set inst [dict get $spares [dict get $chosen $role] inst]
-    set name [string map {[ \\[ ] \\]} [dict get $register_names $role]]
-    if {[$block findInst $name] ne "NULL"} { mask_fail "an instance $name exists already" }
-    $inst rename $name
-}
-puts "mask: [dict size $register_names] spare flops renamed after their registers"
 
 # Report the spares used
 puts [format "mask: %-6s %-28s %-7s %-10s %-8s %s" role spare cluster distance cone register]
