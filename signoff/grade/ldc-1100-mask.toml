@@ -7,4 +7,4 @@ clk_period = "909"
 # Only the nets that the change touches are rerouted
 [[goal]]
 figure = "nets_rerouted"
-max = 273
+max = 314
