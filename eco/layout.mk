@@ -7,6 +7,9 @@ ECO_RELEASE ?=
 
 .PHONY: eco-layout eco-final
 
+# The patched copy synthesizes with BUILD set to the change's build folder, where these rules have no use
+ifneq ($(BUILD),$(ECO_BUILD))
+
 # Note the routing options, so that a change of them routes again
 $(ECO_BUILD)/options.txt: FORCE
 	@mkdir -p $(@D)
@@ -35,3 +38,5 @@ $(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).odb flow/picture.tcl
 	    openroad -exit flow/picture.tcl
 
 eco-final: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).png
+
+endif
