@@ -47,4 +47,8 @@ eco-synth: eco-copy
 # Sign-off of the changed layout, from the copy, whose configuration freezes the base of release 1.2
 eco-signoff:
 	test -d $(ECO_SRC) || { echo "eco-signoff: no copy in $(ECO_SRC); run make eco-synth first"; exit 1; }
-	cd $(ECO_SRC) && signoff run signoff/ldc-$(ECO).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
+	cd $(ECO_SRC) && signoff run signoff/ldc-$(ECO).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT)
+	grep -v '^$(ECO_NAME),' runs/signoff.csv > runs/signoff.csv.new
+	grep '^$(ECO_NAME),' $(ECO_SRC)/runs/signoff.csv >> runs/signoff.csv.new
+	mv runs/signoff.csv.new runs/signoff.csv
+	@echo "eco-signoff: the rows of $(ECO_NAME) are in runs/signoff.csv"
