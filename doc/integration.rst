@@ -59,10 +59,45 @@ views equal the ones built from that layout. ``sha256sum -c MANIFEST.sha256``
 in the folder checks every file, and skips the comment lines.
 
 The grade's hand-off constraints keep the shared budgets. Its layout also
-read constraints/ldc-1100_flow.sdc, which sets the scan enable's budget to 0 ps after
-the clocks' mean arrival and asks 40 ps more hold delay on ``tbus_in``; those
-lines make the layout stricter than the budgets and are not part of any
-hand-off file.
+read constraints/ldc-1100_flow.sdc, which sets the scan enable's budget to
+0 ps after the clocks' mean arrival and asks 20 ps more hold delay on
+``tbus_in`` and 75 ps on ``tbus_out``; those lines make the layout stricter
+than the budgets and are not part of any hand-off file.
+
+
+Releases
+--------
+
+Each release is a commit that ``make signoff`` and ``make handoff`` (with
+``GRADE=1100`` for the faster grade) rebuild from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What changed for integration
+   * - 1.0
+     - 4df4565
+     - the released 1.0 GHz grade
+   * - 1.1
+     - 7ce28d3
+     - the 1.1 GHz grade beside it; the released grade unchanged
+   * - 1.2
+     - a47f268
+     - new base layers in both grades: 878 spare cells in 39 clusters
+       (spares/), so the placed cells, the clock trees (137 more sinks) and
+       the scan chains (1,098 to 1,099 flops on ``clk``, 432 on ``pclk``)
+       differ from release 1.1; new views, GDS and hand-off files. Outline,
+       pins, keep-out and function are unchanged. The 1.1 GHz grade's bus
+       hold delay now sits on both sides.
+   * - 1.2.1
+     - not released
+     - the lens-circle mask (``RHO_MAX`` at 0x088) in metal and vias only on
+       release 1.2's base layers; the base masks stay those of release 1.2
+
+A chip that takes release 1.2 must take its views and GDS together; the views
+of release 1.1 do not hold the spare flops' clock loads.
 
 
 Hand-off files
@@ -192,10 +227,10 @@ Clocks
 Each copy has separate ``clk`` and ``pclk`` pins. The copy's clock tree adds
 its insertion delay behind each pin, and the views carry it. The tables give
 the earliest and latest register arrival after the pin for a rising edge with
-a 0 ps transition at the pin, as the views' clock tree tables state them. The
-released grade's come from the views of release 1.0 (commit 4df4565), which
-release 1.1 rebuilt unchanged; the 1.1 GHz grade's from its views of release
-1.1 (runs/015).
+a 0 ps transition at the pin, as the views' clock tree tables state them,
+from the views of release 1.2 (commit a47f268, runs/017). The spare flops
+joined the trees in release 1.2, so these differ from release 1.1's by up to
+16 ps.
 
 .. list-table:: Released grade (1.0 GHz)
    :header-rows: 1
@@ -206,20 +241,20 @@ release 1.1 rebuilt unchanged; the 1.1 GHz grade's from its views of release
      - ``pclk`` earliest
      - ``pclk`` latest
    * - SS
-     - 196.3 ps
-     - 251.0 ps
-     - 96.9 ps
-     - 115.7 ps
+     - 211.7 ps
+     - 260.9 ps
+     - 102.1 ps
+     - 116.1 ps
    * - TT
-     - 152.4 ps
-     - 199.1 ps
-     - 74.5 ps
-     - 88.8 ps
+     - 164.3 ps
+     - 201.8 ps
+     - 78.9 ps
+     - 89.1 ps
    * - FF
-     - 129.8 ps
-     - 171.7 ps
-     - 62.4 ps
-     - 74.8 ps
+     - 138.9 ps
+     - 170.6 ps
+     - 66.7 ps
+     - 75.3 ps
 
 .. list-table:: 1.1 GHz grade
    :header-rows: 1
@@ -230,20 +265,20 @@ release 1.1 rebuilt unchanged; the 1.1 GHz grade's from its views of release
      - ``pclk`` earliest
      - ``pclk`` latest
    * - SS
-     - 196.0 ps
-     - 249.8 ps
-     - 106.1 ps
-     - 121.6 ps
+     - 204.7 ps
+     - 253.3 ps
+     - 89.9 ps
+     - 107.5 ps
    * - TT
-     - 151.8 ps
-     - 192.6 ps
-     - 82.1 ps
-     - 93.7 ps
+     - 159.7 ps
+     - 196.6 ps
+     - 69.5 ps
+     - 82.9 ps
    * - FF
-     - 128.1 ps
-     - 162.1 ps
-     - 68.7 ps
-     - 79.4 ps
+     - 136.1 ps
+     - 166.4 ps
+     - 58.5 ps
+     - 70.0 ps
 
 Drive the four ``clk`` pins from one source and balance your tree to the pins,
 not to the registers, since the copies have identical trees inside. The
@@ -256,21 +291,24 @@ The arrival at the ``clk`` pins of two abutted copies may differ by at most
 - Released grade: the timing bus spends 550 + 550 ps of the 1,000 ps period
   outside the two copies, so the budgets leave 100 ps for a receiving clock
   that is early. Hold at FF does not depend on the period: the bus keeps
-  +118.9 ps of hold with the clocks aligned (flat), so a receiving clock up
-  to about 118 ps late still holds.
+  +114.7 ps of hold with the clocks aligned (flat), so a receiving clock up
+  to about 114 ps late still holds.
 - 1.1 GHz grade: at 909 ps the same budgets leave 191 ps for a receiving
   clock that is early, but hold at FF is still what bounds the difference.
-  The bus keeps +123.3 ps of hold with the clocks aligned (flat), so keep
-  the difference to 100 ps, as for the released grade, and do not spend the
-  extra setup room on it.
+  The bus keeps +151.7 ps of hold with the clocks aligned (flat), since the
+  grade's layout gives both sides of the bus extra hold delay; keep the
+  difference to 100 ps, as for the released grade.
 
 ``make array-flat`` times the timing bus between copies with the next copy's
 ``clk`` 100 ps early and 100 ps late. With the receiving clock early the bus
-keeps +352.9 ps of setup at SS in the released grade (runs/013) and
-+303.2 ps in the 1.1 GHz grade; with it late it keeps +18.9 ps and +23.3 ps
-of hold at FF (flat, runs/015). The views read the grade's bus hold 11.5 ps
-higher than flat timing (+34.8 ps with the clock late), so judge the
-difference between copies by the flat figure.
+keeps +327.9 ps of setup at SS in the released grade and +273.9 ps in the
+1.1 GHz grade; with it late it keeps +14.7 ps and +51.7 ps of hold at FF
+(flat, runs/017). Flat timing joins each bus net's two halves, one in each
+copy's parasitics, and agrees with the views within 1 ps on the worst bit
+(+14.5 ps and +52.5 ps with the views). Single bits of the 1.1 GHz grade read
+up to 2.4 ps more hold in the views than flat, since a Liberty pin holds the
+``tbus_in`` wire as one lumped load, so keep 2.5 ps of the views' hold per
+bit in hand if you time the bus bit by bit.
 
 
 Resets
@@ -404,10 +442,8 @@ within each copy and 0.5% within ``ldc_array``.
 Figures and margins
 -------------------
 
-The released grade's figures come from release 1.0 (``make signoff`` on a
-clean checkout of commit 4df4565, runs/013), which release 1.1 rebuilt and
-judged again with the same results. The 1.1 GHz grade's come from ``make
-signoff GRADE=1100`` on a clean checkout of commit 7ce28d3 (runs/015).
+Both grades' figures come from release 1.2 (``make signoff`` and ``make
+signoff GRADE=1100`` on clean checkouts of commit a47f268, runs/017).
 
 .. list-table::
    :header-rows: 1
@@ -417,52 +453,51 @@ signoff GRADE=1100`` on a clean checkout of commit 7ce28d3 (runs/015).
      - 1.1 GHz grade
      - Source
    * - Power of one copy, worst-case workload
-     - 37.30 mW, 24.0 mW of it in the SRAMs
-     - 40.52 mW, 26.2 mW of it in the SRAMs, with ``clk`` at 909 ps
+     - 37.49 mW, 24.0 mW of it in the SRAMs
+     - 41.23 mW, 26.2 mW of it in the SRAMs, with ``clk`` at 909 ps
      - the block's sign-off
    * - Power of the array, four copies
-     - 149.19 mW (each copy counted with its own 37.30 mW)
-     - 162.06 mW (each copy counted with its own 40.52 mW)
+     - 149.96 mW (each copy counted with its own 37.49 mW)
+     - 164.90 mW (each copy counted with its own 41.23 mW)
      - the array's sign-off
    * - Static drop within a copy
-     - VDD 1.97%, VSS 1.30% (limit 2.5%)
-     - VDD 1.95%, VSS 1.37%
+     - VDD 1.25%, VSS 1.28% (limit 2.5%)
+     - VDD 1.44%, VSS 1.32%
      - the block's sign-off
    * - Setup slack inside a copy at SS
-     - +55.1 ps
-     - +34.1 ps
+     - +29.6 ps
+     - +30.4 ps
      - the block's sign-off
    * - Hold slack inside a copy at FF
-     - +13.2 ps (sign-off), +13.6 ps in the flat array
-     - +7.3 ps (sign-off), +9.0 ps in the flat array
+     - +10.7 ps (sign-off), +9.9 ps in the flat array
+     - +5.6 ps (sign-off), +6.9 ps in the flat array
      - the block's sign-off, ``make array-flat``
    * - Port times of the views against the block's timing
-     - within 1.70 ps at SS, 1.87 ps at TT and 1.78 ps at FF
-     - within 6.85 ps at SS, 6.42 ps at TT and 5.63 ps at FF, the largest
+     - within 2.13 ps at SS, 2.32 ps at TT and 2.12 ps at FF
+     - within 6.41 ps at SS, 6.24 ps at TT and 5.37 ps at FF, the largest
        at the ``tbus_in`` pins
      - ``make compare-views``
    * - Timing bus, receiving ``clk`` 100 ps late, hold at FF
-     - +18.9 ps flat, +21.2 ps with the views
-     - +23.3 ps flat, +34.8 ps with the views
+     - +14.7 ps flat, +14.5 ps with the views
+     - +51.7 ps flat, +52.5 ps with the views
      - ``make array-flat``
    * - Timing bus, receiving ``clk`` 100 ps early, setup at SS
-     - +352.9 ps flat, +348.0 ps with the views
-     - +303.2 ps flat, +298.0 ps with the views
+     - +327.9 ps flat, +327.6 ps with the views
+     - +273.9 ps flat, +269.7 ps with the views
      - ``make array-flat``
 
 These are margins that the chip must not consume:
 
-- Hold inside a copy was signed off at +13.2 ps in the released grade and
-  +7.3 ps in the 1.1 GHz grade, with ``BUFx4_ASAP7_75t_L`` driving the clock
+- Hold inside a copy was signed off at +10.7 ps in the released grade and
+  +5.6 ps in the 1.1 GHz grade, with ``BUFx4_ASAP7_75t_L`` driving the clock
   pins. A slower clock edge at a pin spends that margin, and the views cannot
   show it, because they hold no path between the copy's registers.
-- The views agree with the block's timing within 1.9 ps (released grade) and
-  6.9 ps (1.1 GHz grade) at every port and corner, so keep at least that
+- The views agree with the block's timing within 2.4 ps (released grade) and
+  6.5 ps (1.1 GHz grade) at every port and corner, so keep at least that
   much slack at every port of a copy when you time the chip with them. In
-  the 1.1 GHz grade the views read the ``tbus_in`` setup times up to 6.9 ps
-  higher than the block and their hold times up to 6.1 ps lower, at the hold
-  delay cells on those inputs.
+  the 1.1 GHz grade the largest differences are at the ``tbus_in`` pins,
+  where the comparison drives the view's pin as a lumped load.
 - With the receiving copy's ``clk`` 100 ps late, hold on the timing bus keeps
-  +18.9 ps (released grade) and +23.3 ps (1.1 GHz grade) at FF in flat
+  +14.7 ps (released grade) and +51.7 ps (1.1 GHz grade) at FF in flat
   timing, so the 100 ps allowed between abutted copies is the limit to keep
   in both grades; the copies' trees themselves are identical.

@@ -176,3 +176,57 @@ Runs
      - none
      - 0 (router and drc)
      - 11,973 cells and 22,344 SRAM, 56.9% utilization
+   * - 016-spare-cells (released grade)
+     - 138f6c8, working tree
+     - final, views; sign-off slack, electrical and clocks
+     - +24.8 (SS, router); +29.6 (SS, sign-off)
+     - 0
+     - +9.9 (FF, router); +10.6 (FF, sign-off)
+     - none
+     - 0 (router)
+     - 34,772 um2 cells and SRAMs
+   * - 016-spare-cells (1.1 GHz grade)
+     - 1bb8d8a, working tree, ``GRADE=1100``
+     - final, views; sign-off slack, electrical and clocks
+     - +25.8 (SS, router); +30.4 (SS, sign-off)
+     - 0
+     - +6.9 (FF, router); +5.6 (FF, sign-off)
+     - none
+     - 0 (router)
+     - 34,615 um2 cells and SRAMs
+   * - 017-release-1.2 (released grade)
+     - a47f268, clean checkout, ``make signoff`` and ``make handoff``
+     - clean checkout to GDS and both whole sign-offs: ldc SIGNOFF PASS, ldc_array SIGNOFF OPEN (three tool rows)
+     - +29.6 (SS, sign-off); +427.9 between copies (flat)
+     - 0
+     - +10.7 (FF, sign-off); +114.7 between copies (flat)
+     - none
+     - 0 (router and drc)
+     - 12,246 cells and 22,344 SRAM, 57.3% utilization
+   * - 017-release-1.2 (1.1 GHz grade)
+     - a47f268, clean checkout, ``make signoff GRADE=1100`` and ``make handoff GRADE=1100``
+     - clean checkout to GDS and both whole sign-offs at 909 ps: ldc-1100 SIGNOFF PASS, ldc_array-1100 SIGNOFF OPEN (three tool rows)
+     - +30.4 (SS, sign-off); +373.9 between copies (flat)
+     - 0
+     - +5.6 (FF, sign-off); +151.7 between copies (flat)
+     - none
+     - 0 (router and drc)
+     - 12,089 cells and 22,344 SRAM, 57.1% utilization
+   * - 018-eco-mask, attempt 1 (both grades)
+     - e82f861, ``make eco-layout``
+     - ECO routed; sign-off logic checks (frozen failed on renamed flops)
+     - +24.7 (released), -34.2 (1.1 GHz) (SS, router)
+     - -34.2 (1.1 GHz)
+     - +10.0 and +7.7 (FF, router)
+     - 273 nets rerouted
+     - 0 (router); 63 and 61 slew violations
+     - no cell added, moved or resized
+   * - 018-eco-mask, attempt 2 (both grades)
+     - 0c25b2a and 247ea03, ``make eco-layout``
+     - ECO routed with spare buffers; whole sign-off of ``ldc-mask`` and ``ldc-1100-mask``
+     - +24.4 and +26.1 (SS, router); +29.9 and +30.7 (SS, sign-off)
+     - 0
+     - +10.0 and +7.1 (FF, router); +10.7 and +5.9 (FF, sign-off)
+     - 300 and 304 nets rerouted
+     - 0 (router); 0 slew violations
+     - no cell added, moved or resized

@@ -1,44 +1,44 @@
 name,figure,value
 ldc,bench_shared_pixels_per_cycle,1
 ldc,bench_worst_row_pixels_per_cycle,0.9968
-ldc,cell_area_um2,12236.4
+ldc,cell_area_um2,12245.8
 ldc,core_area_um2,60664.8
 ldc,die_area_um2,62855.3
 ldc,excepted_endpoints,3408
 ldc,exceptions,13
-ldc,hold_slack_ns,0.013226
+ldc,hold_slack_ns,0.01065
 ldc,max_delays_ns,1
 ldc,period_ns,1
-ldc,power_mw,37.2973
-ldc,setup_slack_ns,0.055081
+ldc,power_mw,37.4907
+ldc,setup_slack_ns,0.029563
 ldc,synth_cells,53682
-ldc,timed_endpoints,68069
-ldc,wire_length_um,732893
+ldc,timed_endpoints,68343
+ldc,wire_length_um,734774
 ldc-1100,bench_shared_pixels_per_cycle,1
 ldc-1100,bench_worst_row_pixels_per_cycle,0.9968
-ldc-1100,cell_area_um2,11973.4
+ldc-1100,cell_area_um2,12089
 ldc-1100,core_area_um2,60664.8
 ldc-1100,die_area_um2,62855.3
 ldc-1100,excepted_endpoints,3408
 ldc-1100,exceptions,13
-ldc-1100,hold_slack_ns,0.007312
+ldc-1100,hold_slack_ns,0.005581
 ldc-1100,max_delays_ns,0.909
 ldc-1100,period_ns,0.909
-ldc-1100,power_mw,40.5157
-ldc-1100,setup_slack_ns,0.034141
+ldc-1100,power_mw,41.2261
+ldc-1100,setup_slack_ns,0.030438
 ldc-1100,synth_cells,53990
-ldc-1100,timed_endpoints,68069
-ldc-1100,wire_length_um,754696
+ldc-1100,timed_endpoints,68343
+ldc-1100,wire_length_um,747480
 ldc_array,cell_area_um2,0
 ldc_array,core_area_um2,254284
 ldc_array,die_area_um2,254284
 ldc_array,excepted_endpoints,32
 ldc_array,exceptions,8
-ldc_array,hold_slack_ns,-0.165072
+ldc_array,hold_slack_ns,-0.173863
 ldc_array,max_delays_ns,1
 ldc_array,period_ns,1
-ldc_array,power_mw,149.189
-ldc_array,setup_slack_ns,-0.133602
+ldc_array,power_mw,149.963
+ldc_array,setup_slack_ns,-0.147777
 ldc_array,synth_cells,0
 ldc_array,timed_endpoints,1784
 ldc_array,wire_length_um,854.368
@@ -47,11 +47,11 @@ ldc_array-1100,core_area_um2,254284
 ldc_array-1100,die_area_um2,254284
 ldc_array-1100,excepted_endpoints,32
 ldc_array-1100,exceptions,8
-ldc_array-1100,hold_slack_ns,-0.152712
+ldc_array-1100,hold_slack_ns,-0.159026
 ldc_array-1100,max_delays_ns,0.909
 ldc_array-1100,period_ns,0.909
-ldc_array-1100,power_mw,162.063
-ldc_array-1100,setup_slack_ns,-0.126131
+ldc_array-1100,power_mw,164.905
+ldc_array-1100,setup_slack_ns,-0.196051
 ldc_array-1100,synth_cells,0
 ldc_array-1100,timed_endpoints,1784
 ldc_array-1100,wire_length_um,854.368
