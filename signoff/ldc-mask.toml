@@ -20,9 +20,3 @@ start = "build/ldc$grade/final/ldc.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "the change reconnects spare cells of the base layers with new metal and vias on M1 to M7"
-
-# The new staging register crosses to clk as the other staging words do
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.rho_max_staged*"]
-reason = "the RHO_MAX staging word is held stable while the synchronized commit request that loads it into a slot is high"
