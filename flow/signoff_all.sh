@@ -110,6 +110,33 @@ level ldc "$block"
 level ldc_array "$array"
 wait $own_pid || failed=1
 
+# The metal-only changes on this grade's base: their layout, then their whole sign-off from the patched copy
+for netlist in eco/*/netlist.tcl; do
+    [ -f "$netlist" ] || continue
+    change=$(basename "$(dirname "$netlist")")
+    begin=$(date +%s)
+    say "$block-$change: layout, log in $steps/eco-$change.log"
+    if ! $make_command "${grade_make[@]}" ECO="$change" THREADS="$threads" eco-synth eco-layout eco-final > "$steps/eco-$change.log" 2>&1; then
+        record "eco-$change" FAIL $(($(date +%s) - begin))
+        failed=1
+        continue
+    fi
+    record "eco-$change" PASS $(($(date +%s) - begin))
+    begin=$(date +%s)
+    log=$steps/signoff_$block-$change.log
+    say "$block-$change: make eco-signoff ECO=$change, log in $log"
+    $make_command "${grade_make[@]}" ECO="$change" SIGNOFF_JOBS="$jobs" eco-signoff > "$log" 2>&1
+    status=$?
+    verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
+    if [ -z "$verdict" ]; then
+        verdict="FAIL (no verdict, exit $status)"
+        failed=1
+    elif [ $status -ne 0 ]; then
+        failed=1
+    fi
+    record "$block-$change" "$verdict" $(($(date +%s) - begin))
+done
+
 # Summary
 echo
 echo "Sign-off summary of $block and $array ($(($(date +%s) - started)) s, $threads threads, -j $jobs)"
