@@ -79,15 +79,15 @@ Area at global route                   34,772 um2         34,615 um2
 The sign-off command's timing checks (``--only slack,electrical,clocks``,
 both modes, SS, TT and FF) passed on both layouts:
 
-=====================================  =================  =================
-Sign-off figure                        ``ldc``            ``ldc-1100``
-=====================================  =================  =================
-Setup at SS                            +29.6 ps           +30.4 ps
-  worst path                           ``u_coord``        ``u_writer``
-                                       ``probe_dy_square``  ``row_seq[6]``
-Hold at FF                             +10.6 ps           +5.6 ps
-  worst path                           SRAM write data    SRAM write data
-=====================================  =================  =================
+=====================================  =====================  =====================
+Sign-off figure                        ``ldc``                ``ldc-1100``
+=====================================  =====================  =====================
+Setup at SS                            +29.6 ps               +30.4 ps
+  worst path                           ``u_coord``            ``u_writer``
+                                       ``probe_dy_square``    ``row_seq[6]``
+Hold at FF                             +10.6 ps               +5.6 ps
+  worst path                           SRAM write data        SRAM write data
+=====================================  =====================  =====================
 
 The released grade kept less setup margin than release 1.1 (+55.1 ps): its
 placement moved around the clusters in the centre gap, and the worst paths

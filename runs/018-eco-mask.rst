@@ -1,5 +1,5 @@
 The lens-circle mask in metal only: ECO netlist and attempts
-===========================================================
+============================================================
 
 Release 1.2.1 adds the ``RHO_MAX`` register and the lens-circle mask to both
 grades without a new base layer. The change is a set of patches in eco/mask
