@@ -205,8 +205,9 @@ The 1.1 GHz grade's first whole run was stopped by the machine's memory
 limit (the kernel ended it while both runs and other work were running),
 after size, structure, design, bench and coverage had passed and crossings
 had failed as above. It was started again at 02:50 with commit e586a33's
-configuration and ``-j 4``; when this record was written it had passed
-size, structure, design, bench, crossings, grid, frozen, coverage, lvs, placement, macros, power, and the rest had not finished. The same layout had passed
+configuration and ``-j 4``; when this record was written (03:50) it had
+passed size, structure, design, bench, crossings, grid, frozen, coverage, lvs, placement, macros, power, electrical, parasitics, corners, slack, equiv, rtl, ir, exceptions, constrained, clocks, sdc, routing,
+with no check failed, and gatesim, mutants, drc and goals had not finished. The same layout had passed
 ``slack``, ``electrical`` and ``clocks`` in attempt 2 (setup +30.7 ps, hold
 +5.9 ps, worst slew 317.8 ps).
 
