@@ -1,7 +1,8 @@
 # ECO trees
 
 ECO ?= mask
-ECO_SRC := build/eco/$(ECO)/src
+# Each grade patches a copy of its own, so that both grades can build and judge a change side by side
+ECO_SRC := build/eco/$(ECO)$(GRADE_SUFFIX)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_OUT := $(abspath build/signoff/eco_$(ECO)_bench)
 
