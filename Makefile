@@ -13,7 +13,17 @@ GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
 export LDC_GRADE := $(GRADE)
 SETTING = $(shell echo 'source flow/settings.tcl; puts [join $(1) " "]' | LDC_GRADE=$(GRADE) tclsh)
-NAME := $(TOP)$(GRADE_SUFFIX)
+BASE_NAME := $(TOP)$(GRADE_SUFFIX)
+BASE_BUILD := build/$(BASE_NAME)
+
+# Change: empty for a grade's base layout. CHANGE=NAME takes the metal-only change of eco/NAME, which eco/layout.mk
+# routes on the grade's built base: the changed layout's views, array, own checks and hand-off then stand under
+# NAME-CHANGE (ldc-mask, ldc-1100-mask) in build folders of their own, and the base's layout stages are not
+# defined, so that nothing of the base is built again under the change's name.
+CHANGE ?=
+CHANGE_SUFFIX := $(if $(CHANGE),-$(CHANGE))
+export LDC_CHANGE := $(CHANGE)
+NAME := $(BASE_NAME)$(CHANGE_SUFFIX)
 BUILD := build/$(NAME)
 SLOW_LIBS := $(call SETTING,$$slow_libs)
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
@@ -41,6 +51,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
+ifeq ($(CHANGE),)
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(FILE_LIST) $(RTL) tools/synth.tcl tools/tools.mk flow/settings.tcl constraints/ldc.sdc $(GRADE_SETTINGS))
@@ -87,6 +98,7 @@ $(eval $(call layout_stage,grt,$(BUILD)/cts/$(TOP).odb flow/load_corners.tcl,grt
 $(eval $(call layout_stage,drt,$(BUILD)/grt/$(TOP).odb flow/load_corners.tcl,drt))
 $(eval $(call layout_stage,eco,$(BUILD)/drt/$(TOP).odb flow/load_corners.tcl,eco))
 $(eval $(call layout_stage,final,$(BUILD)/eco/$(TOP).odb flow/load_corners.tcl,final))
+endif
 
 # GDS merged from the kit's cell layouts, and a picture of the final layout
 LAYOUT_TECH := $(shell echo 'source flow/settings.tcl; puts $$layout_tech' | tclsh)
@@ -114,8 +126,8 @@ check-clock: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
 	CLOCK_STAGE=$(CLOCK_STAGE) $(call ROUTER,flow/clock_report.tcl)
 
 # Floorplan and scan targets on the stitched global placement
-check-floorplan: $(BUILD)/gpl/$(TOP).odb
-	tclsh flow/check_floorplan.tcl $(BUILD)/gpl/$(TOP).def $(BUILD)/synth/synchronizers.txt
+check-floorplan: $(BASE_BUILD)/gpl/$(TOP).odb
+	tclsh flow/check_floorplan.tcl $(BASE_BUILD)/gpl/$(TOP).def $(BASE_BUILD)/synth/synchronizers.txt
 
 ci-flow: check-floorplan
 
@@ -148,7 +160,7 @@ ci-model:
 
 # Four-state reset check, and the SRAM wrapper against the macro model
 # Each grade runs them in its own build folder, so that two grades can check side by side.
-SIM_BUILD := build/sim$(GRADE_SUFFIX)
+SIM_BUILD ?= build/sim$(GRADE_SUFFIX)
 ci-sim:
 	mkdir -p $(SIM_BUILD)
 	$(call SIMULATE,tests/xcheck.f,xcheck_tb) > $(SIM_BUILD)/xcheck.log 2>&1; status=$$?; cat $(SIM_BUILD)/xcheck.log; \
@@ -181,7 +193,7 @@ check-scan: $(BUILD)/final/$(TOP).odb
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model | awk '/^primitive/{skip=1} !skip{print} /^endprimitive/{skip=0}' > $(SCAN_SIM)/SL_$$name; \
 	done
 	grep -v -E '^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9_]*_ASAP7_75t_(L|SL) .*\(\);\s*$$' $(BUILD)/final/$(TOP).v > $(SCAN_SIM)/$(TOP).v
-	awk 'NR > 1 {print $$1, $$3}' $(BUILD)/gpl/scan_chains.rpt > $(SCAN_SIM)/chains.txt
+	awk 'NR > 1 {print $$1, $$3}' $(BASE_BUILD)/gpl/scan_chains.rpt > $(SCAN_SIM)/chains.txt
 	ls $(SCAN_SIM)/L_*.v $(SCAN_SIM)/SL_*.v > $(SCAN_SIM)/files.f
 	echo tb/models/fakeram7_256x256.sv >> $(SCAN_SIM)/files.f
 	echo $(SCAN_SIM)/$(TOP).v >> $(SCAN_SIM)/files.f
@@ -193,28 +205,33 @@ check-scan: $(BUILD)/final/$(TOP).odb
 check-slvt: $(BUILD)/final/$(TOP).odb
 	python3 flow/check_slvt.py $(BUILD)/final/$(TOP).v
 
-# Spare table of the final layout, committed under spares/, and its check against the committed one
+# Spare table of the final layout, committed under spares/, and its check against the committed one.
+# A change's layout keeps every spare of its base where it stands, used or not, so its table is checked against
+# the base's (all but the first line, which names the layout read).
 SPARE_BUILD := $(BUILD)/final/spares
-SPARE_FILES := $(NAME).csv $(NAME)_clusters.csv
+SPARE_FILES := $(BASE_NAME).csv $(BASE_NAME)_clusters.csv
 
-$(SPARE_BUILD)/$(NAME).csv: $(BUILD)/final/$(TOP).odb flow/spare_table.py flow/settings.tcl
+$(SPARE_BUILD)/$(BASE_NAME).csv: $(BUILD)/final/$(TOP).odb flow/spare_table.py flow/settings.tcl
 	@mkdir -p $(SPARE_BUILD)
-	python3 flow/spare_table.py $(BUILD)/final/$(TOP).def --instances $@ --clusters $(SPARE_BUILD)/$(NAME)_clusters.csv
+	python3 flow/spare_table.py $(BUILD)/final/$(TOP).def --instances $@ --clusters $(SPARE_BUILD)/$(BASE_NAME)_clusters.csv
 
-spare-table: $(SPARE_BUILD)/$(NAME).csv
+spare-table: $(SPARE_BUILD)/$(BASE_NAME).csv
+	@test -z "$(CHANGE)" || { echo "spare-table: the table is the base's; write it without CHANGE"; exit 1; }
 	@mkdir -p spares
 	for file in $(SPARE_FILES); do cp $(SPARE_BUILD)/$$file spares/$$file; done
 
-check-spares: $(SPARE_BUILD)/$(NAME).csv
-	for file in $(SPARE_FILES); do diff -u spares/$$file $(SPARE_BUILD)/$$file || \
+check-spares: $(SPARE_BUILD)/$(BASE_NAME).csv
+	for file in $(SPARE_FILES); do diff -u <(tail -n +2 spares/$$file) <(tail -n +2 $(SPARE_BUILD)/$$file) || \
 	    { echo "check-spares: spares/$$file differs from the table of $(BUILD)/final/$(TOP).def"; exit 1; }; done
 	@echo "check-spares: the spare table of $(BUILD)/final/$(TOP).def matches spares/"
 
-# Digest of the final layout's base layers, committed at a release under eco/base/, and its check
-BASE_DIGEST := eco/base/$(NAME).digest
+# Digest of the final layout's base layers, committed at a release under eco/base/, and its check.
+# A change's layout is checked against its base's digest: the change must leave every base layer as it was.
+BASE_DIGEST := eco/base/$(BASE_NAME).digest
 RELEASE ?= 1.2
 
 base-digest: $(BUILD)/final/$(TOP).odb
+	@test -z "$(CHANGE)" || { echo "base-digest: a digest is written from the base; write it without CHANGE"; exit 1; }
 	@mkdir -p eco/base
 	python3 flow/base_digest.py $(BUILD)/final/$(TOP).def --write $(BASE_DIGEST) --label "base layers of $(NAME), release $(RELEASE)"
 
@@ -231,7 +248,7 @@ clean:
 
 # Array of four copies
 ARRAY := ldc_array
-ARRAY_BUILD := build/$(ARRAY)$(GRADE_SUFFIX)
+ARRAY_BUILD := build/$(ARRAY)$(GRADE_SUFFIX)$(CHANGE_SUFFIX)
 ARRAY_RTL := rtl/ldc_pkg.sv rtl/ldc.sv rtl/ldc_array.sv
 
 .PHONY: array-netlist array-early
@@ -249,20 +266,23 @@ array-early: $(ARRAY_BUILD)/synth/$(ARRAY).v
 	signoff run signoff/$(ARRAY).toml $(SIGNOFF_VARS) --early $< -j $(THREADS) --out build/signoff/ci_array_early$(GRADE_SUFFIX)
 
 # Block views from the final layout, one corner a session, built under the build folder and copied to views/.
-# A grade's views carry its name: views/ldc-GRADE.lef and views/ldc-GRADE_CORNER.lib.
+# A grade's views carry its name: views/ldc-GRADE.lef and views/ldc-GRADE_CORNER.lib. A change's views are
+# used where they are built (VIEW_HOME), since only the base's stand committed in views/.
 HANDOFF := $(BUILD)/handoff
 VIEW_BUILD := $(BUILD)/views
+VIEW_HOME := $(if $(CHANGE),$(VIEW_BUILD),views)
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(NAME).lef $(foreach corner,$(VIEW_CORNERS),$(NAME)_$(corner).lib)
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),views/$(NAME)_$(corner).lib)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_HOME)/$(NAME)_$(corner).lib)
+VIEW_LEF := $(VIEW_HOME)/$(NAME).lef
 
 .PHONY: views compare-views array array-flat check-array-rtl
 
-$(VIEW_BUILD)/$(NAME).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/lef_keepout.py
+$(VIEW_BUILD)/$(NAME).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/change.tcl flow/lef_keepout.py
 	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
 	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=none $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_lef.log
 
-$(VIEW_BUILD)/$(NAME)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraints/ldc_views.sdc
+$(VIEW_BUILD)/$(NAME)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/change.tcl constraints/ldc_views.sdc
 	@mkdir -p $(HANDOFF) $(VIEW_BUILD)
 	VIEWS_DIR=$(VIEW_BUILD) VIEWS_CORNER=$$(echo $* | tr a-z A-Z) $(call ROUTER,flow/views.tcl) 2>&1 | tee $(HANDOFF)/views_$*.log
 	$(call CHECK_SDC_LOG,$(HANDOFF)/views_$*.log)
@@ -270,26 +290,28 @@ $(VIEW_BUILD)/$(NAME)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl constraint
 # Keep the built views, which the sign-off compares with the committed ones
 .SECONDARY: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES))
 
+ifeq ($(CHANGE),)
 views/%: $(VIEW_BUILD)/%
 	@mkdir -p views
 	cp $< $@
+endif
 
-views: $(addprefix views/,$(VIEW_FILES))
+views: $(addprefix $(VIEW_HOME)/,$(VIEW_FILES))
 
 # Compare every view with the block's own timing at its corner
 compare-views: views
-	python3 flow/compare_views.py --views views --name $(NAME) --handoff $(HANDOFF) --work $(HANDOFF)/compare --jobs $(THREADS)
+	python3 flow/compare_views.py --views $(VIEW_HOME) --name $(NAME) --handoff $(HANDOFF) --work $(HANDOFF)/compare --jobs $(THREADS)
 
 # Array layout from the block's abstract and GDS
 ARRAY_TECH_LEF := $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
 
-$(ARRAY_BUILD)/final/$(ARRAY).odb: $(ARRAY_BUILD)/synth/$(ARRAY).v views/$(NAME).lef flow/array.tcl flow/settings.tcl $(GRADE_FILES)
+$(ARRAY_BUILD)/final/$(ARRAY).odb: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LEF) flow/array.tcl flow/change.tcl flow/settings.tcl $(GRADE_FILES)
 	@mkdir -p $(@D)
-	ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/array.tcl) 2>&1 | tee $(@D)/array.log
+	VIEWS_DIR=$(VIEW_HOME) ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/array.tcl) 2>&1 | tee $(@D)/array.log
 
 $(ARRAY_BUILD)/final/$(ARRAY).gds: $(ARRAY_BUILD)/final/$(ARRAY).odb $(BUILD)/final/$(TOP).gds
 	klayout -zz -r flow/gds.py -rd def_file=$(ARRAY_BUILD)/final/$(ARRAY).def -rd gds_file=$@ \
-	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(ARRAY_TECH_LEF) $(abspath views/$(NAME).lef)" \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(ARRAY_TECH_LEF) $(abspath $(VIEW_LEF))" \
 	    -rd cells="$(abspath $(BUILD)/final/$(TOP).gds)"
 
 array: $(ARRAY_BUILD)/final/$(ARRAY).gds
@@ -317,15 +339,17 @@ array-flat: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LIBS)
 	for corner in SS FF; do for run in $(FLAT_RUNS); do \
 	    side=$${run%:*}; mode=$${run#*:}; echo "array-flat: $$side $$mode $$corner"; \
 	    FLAT_SIDE=$$side FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(FLAT_WORK) FLAT_HANDOFF=$(FLAT_HANDOFF) \
-	    ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/flat_timing.tcl) 2>&1 | tee $(FLAT_WORK)/$${side}_$${mode}_$$corner.log; \
+	    VIEWS_DIR=$(VIEW_HOME) ARRAY_BUILD=$(ARRAY_BUILD) $(call ROUTER,flow/flat_timing.tcl) 2>&1 | tee $(FLAT_WORK)/$${side}_$${mode}_$$corner.log; \
 	done; done
 	FLAT_SIDE=compare FLAT_WORK=$(FLAT_WORK) tclsh flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/compare.log
 
 # Hand-off folder for chip integration, with a manifest of checksums. A grade's folder is build/handoff-GRADE,
 # and the grade is in the name of each of its files (ldc-GRADE.gds, ldc-GRADE_ss.lib and so on).
-HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)
+HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)$(CHANGE_SUFFIX)
 HANDOFF_MODES := func shift
-GRADE_TITLE := $(if $(GRADE),$(GRADE) MHz grade ($(NAME)),1000 MHz grade, as released ($(NAME)))
+GRADE_TITLE := $(if $(GRADE),$(GRADE) MHz grade,1000 MHz grade, as released)$(if $(CHANGE), with the change of eco/$(CHANGE)) ($(NAME))
+# A change's hand-off carries the patched copy's model, which has the change
+HANDOFF_MODEL := $(if $(CHANGE),build/eco/$(CHANGE)$(GRADE_SUFFIX)/src/model/ldc_model.py,model/ldc_model.py)
 
 .PHONY: handoff signoff
 
@@ -335,20 +359,20 @@ $(BUILD)/handoff/$(TOP)_%_mode.sdc: $(BUILD)/final/$(TOP).odb flow/handoff.tcl c
 
 # The manifest names the grade, the commit and the layout that the views were written from; the views are
 # checked to be the ones built from this layout before anything is copied.
-handoff: $(BUILD)/final/$(TOP).gds $(addprefix views/,$(VIEW_FILES)) $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(TOP)_$(mode)_mode.sdc)
-	for view in $(VIEW_FILES); do cmp views/$$view $(VIEW_BUILD)/$$view || \
-	    { echo "handoff: views/$$view is not the view built from $(BUILD)/final/$(TOP).odb"; exit 1; }; done
+handoff: $(BUILD)/final/$(TOP).gds $(addprefix $(VIEW_HOME)/,$(VIEW_FILES)) $(foreach mode,$(HANDOFF_MODES),$(BUILD)/handoff/$(TOP)_$(mode)_mode.sdc)
+	for view in $(VIEW_FILES); do cmp $(VIEW_HOME)/$$view $(VIEW_BUILD)/$$view || \
+	    { echo "handoff: $(VIEW_HOME)/$$view is not the view built from $(BUILD)/final/$(TOP).odb"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/final/$(TOP).gds $(HANDOFF_DIR)/$(NAME).gds
-	cp views/$(NAME).lef $(VIEW_LIBS) $(HANDOFF_DIR)/
+	cp $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
 	cp $(BUILD)/handoff/$(TOP).v $(HANDOFF_DIR)/$(NAME).v
 	for corner in SS TT FF; do \
 	    cp $(BUILD)/handoff/$(TOP)_$$corner.spef $(HANDOFF_DIR)/$(NAME)_$$corner.spef; \
 	    cp $(BUILD)/handoff/$(TOP)_$$corner.sdc $(HANDOFF_DIR)/$(NAME)_views_$$(echo $$corner | tr A-Z a-z).sdc; \
 	done
 	for mode in $(HANDOFF_MODES); do cp $(BUILD)/handoff/$(TOP)_$${mode}_mode.sdc $(HANDOFF_DIR)/$(NAME)_$$mode.sdc; done
-	cp model/ldc_model.py $(HANDOFF_DIR)/
+	cp $(HANDOFF_MODEL) $(HANDOFF_DIR)/
 	commit=$$(git rev-parse HEAD 2>/dev/null || echo unknown); \
 	state=$$(git status --porcelain 2>/dev/null | grep -q . && echo "with uncommitted changes" || echo clean); \
 	cd $(HANDOFF_DIR) && { \
@@ -359,11 +383,14 @@ handoff: $(BUILD)/final/$(TOP).gds $(addprefix views/,$(VIEW_FILES)) $(foreach m
 	@echo "handoff: $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR), checksums in MANIFEST.sha256"
 	@head -3 $(HANDOFF_DIR)/MANIFEST.sha256
 
-# Whole sign-off of both levels from the sources: layout, the sign-off of the block and of the array, and the
-# project's own checks. The block's sign-off takes SIGNOFF_JOBS cores, and the own checks run beside it.
+# Whole sign-off of both levels from the sources: the base layout and each metal-only change of eco/ made on it,
+# the sign-off of each block and of its array, and the project's own checks. Each sign-off run takes SIGNOFF_JOBS
+# cores; the base and each change are judged side by side, with their own checks beside them. PARTS=changes
+# judges only the changes, on a base that is still built and checked against its committed digest.
 SIGNOFF_JOBS ?= 10
+PARTS ?= base changes
 
 signoff:
-	MAKE="$(MAKE)" GRADE="$(GRADE)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
+	MAKE="$(MAKE)" GRADE="$(GRADE)" PARTS="$(PARTS)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
 include eco/eco.mk
 include eco/layout.mk

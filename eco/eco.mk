@@ -1,6 +1,7 @@
 # ECO trees
 
-ECO ?= mask
+# The change: CHANGE when it is given, else ECO (mask by default)
+ECO ?= $(or $(CHANGE),mask)
 # Each grade patches a copy of its own, so that both grades can build and judge a change side by side
 ECO_SRC := build/eco/$(ECO)$(GRADE_SUFFIX)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
@@ -35,15 +36,15 @@ eco-bench: eco-copy
 
 # Synthesis of the patched RTL, run in the copy into this tree's build folder under the change's name
 # (build/ldc-mask, build/ldc-1100-mask), which the change's sign-off reads as its synthesized netlist
-ECO_NAME := $(NAME)-$(ECO)
+ECO_NAME := $(BASE_NAME)-$(ECO)
 ECO_BUILD := build/$(ECO_NAME)
 ECO_SIGNOFF_OUT := $(abspath build/signoff/$(ECO_NAME))
 
-.PHONY: eco-synth eco-signoff
+.PHONY: eco-synth eco-signoff eco-array-signoff eco-sim
 
 eco-synth: eco-copy
 	ln -sfn $(abspath build) $(ECO_SRC)/build
-	$(MAKE) -C $(ECO_SRC) --no-print-directory GRADE=$(GRADE) BUILD=$(ECO_BUILD) THREADS=$(THREADS) synth
+	$(MAKE) -C $(ECO_SRC) --no-print-directory GRADE=$(GRADE) CHANGE= ECO_COPY=1 BUILD=$(ECO_BUILD) THREADS=$(THREADS) synth
 
 # Sign-off of the changed layout, from the copy, whose configuration freezes the base of release 1.2
 eco-signoff:
@@ -53,3 +54,24 @@ eco-signoff:
 	grep '^$(ECO_NAME),' $(ECO_SRC)/runs/signoff.csv >> runs/signoff.csv.new
 	mv runs/signoff.csv.new runs/signoff.csv
 	@echo "eco-signoff: the rows of $(ECO_NAME) are in runs/signoff.csv"
+
+# Sign-off of the array of four changed copies, from the copy, whose RTL the array's bench simulates. The copies
+# are the change's layout, its views as built (make CHANGE=NAME views) and its own sign-off run
+# (signoff/grade/ldc_array-GRADE-CHANGE.toml).
+ECO_ARRAY_NAME := ldc_array$(GRADE_SUFFIX)-$(ECO)
+ECO_ARRAY_OUT := $(abspath build/signoff/$(ECO_ARRAY_NAME))
+
+eco-array-signoff:
+	test -d $(ECO_SRC) || { echo "eco-array-signoff: no copy in $(ECO_SRC); run make eco-synth first"; exit 1; }
+	cd $(ECO_SRC) && signoff run signoff/ldc_array.toml -D grade=$(GRADE_SUFFIX)-$(ECO) -j $(SIGNOFF_JOBS) --record \
+	    --out $(ECO_ARRAY_OUT)
+	grep -v '^$(ECO_ARRAY_NAME),' runs/signoff.csv > runs/signoff.csv.new
+	grep '^$(ECO_ARRAY_NAME),' $(ECO_SRC)/runs/signoff.csv >> runs/signoff.csv.new
+	mv runs/signoff.csv.new runs/signoff.csv
+	@echo "eco-array-signoff: the rows of $(ECO_ARRAY_NAME) are in runs/signoff.csv"
+
+# Four-state reset check and SRAM wrapper check of the patched RTL, in the copy
+eco-sim:
+	test -d $(ECO_SRC) || { echo "eco-sim: no copy in $(ECO_SRC); run make eco-synth first"; exit 1; }
+	$(MAKE) -C $(ECO_SRC) --no-print-directory GRADE=$(GRADE) CHANGE= ECO_COPY=1 \
+	    SIM_BUILD=$(abspath build/sim$(GRADE_SUFFIX)-$(ECO)) ci-sim

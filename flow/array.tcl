@@ -1,6 +1,7 @@
 # Array assembly
 
 source flow/settings.tcl
+source flow/change.tcl
 set array ldc_array
 set array_build $::env(ARRAY_BUILD)
 set view_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "views"}]

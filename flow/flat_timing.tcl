@@ -128,6 +128,7 @@ if {$side eq "compare"} {
 }
 
 source flow/settings.tcl
+source flow/change.tcl
 set corner $::env(FLAT_CORNER)
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set handoff $::env(FLAT_HANDOFF)

@@ -1,6 +1,7 @@
 # Block views
 
 source flow/settings.tcl
+source flow/change.tcl
 set build $::env(LDC_BUILD)
 set_thread_count [expr {[info exists ::env(LDC_THREADS)] ? $::env(LDC_THREADS) : 4}]
 set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "final"}]

@@ -1,6 +1,8 @@
 # Paragonite-LDC four-copy array: implementation settings
 # The released 1.0 GHz grade is the default; -D grade=-GRADE signs off the array of a faster grade of the block
 # as ldc_array-GRADE, with the design file, clock period and block views of signoff/grade/ldc_array-GRADE.toml.
+# -D grade=-CHANGE or -GRADE-CHANGE signs off the array of a metal-only change of eco/ (ldc_array-mask,
+# ldc_array-1100-mask), run from the change's patched copy.
 include = ["signoff/ldc_array.limits.toml", "signoff/grade/ldc_array$grade.toml"]
 name = "ldc_array$grade"
 # Four copies of a block of about 50,000 cells; the array adds none of its own.
