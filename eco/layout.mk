@@ -5,7 +5,7 @@ ECO_BASE := $(BASE_BUILD)/final/$(TOP).odb
 ECO_LAYERS ?=
 ECO_RELEASE ?=
 
-.PHONY: eco-layout eco-final
+.PHONY: eco-layout eco-final eco-picture
 
 # The patched copy only synthesizes (ECO_COPY=1), and these rules have no use there
 ifeq ($(ECO_COPY),)
@@ -49,5 +49,13 @@ $(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).odb flow/picture.tcl
 endif
 
 eco-final: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).png
+
+# Picture of the change alone: its rerouted nets by layer and the spares it took, over the outline and SRAMs,
+# committed as doc/NAME-CHANGE_eco.png
+SRAM_LEF := $(shell echo 'source flow/settings.tcl; puts $$sram_lef' | tclsh)
+
+eco-picture: $(ECO_BUILD)/final/$(TOP).odb flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} flow/eco_picture.py --def $(ECO_BUILD)/final/$(TOP).def \
+	    --nets $(ECO_BUILD)/final/changed_nets.txt --sram-lef $(SRAM_LEF) --png doc/$(ECO_NAME)_eco.png
 
 endif
