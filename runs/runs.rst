@@ -230,3 +230,21 @@ Runs
      - 300 and 304 nets rerouted
      - 0 (router); 0 slew violations
      - no cell added, moved or resized
+   * - 019-release-1.2.1 (released grade)
+     - df625f2, clean checkout, ``make signoff PARTS=changes`` and ``make CHANGE=mask handoff``
+     - base rebuilt and checked against its digest; ECO, views, array; ldc-mask SIGNOFF PASS, ldc_array-mask SIGNOFF OPEN (three tool rows)
+     - +29.9 (SS, sign-off); +427.9 between copies (flat)
+     - 0
+     - +10.7 (FF, sign-off)
+     - 310 nets rerouted
+     - 0 (router and drc)
+     - 12,246 cells and 22,344 SRAM, 57.3% utilization
+   * - 019-release-1.2.1 (1.1 GHz grade)
+     - df625f2, clean checkout, ``make signoff GRADE=1100 PARTS=changes`` and ``make GRADE=1100 CHANGE=mask handoff``
+     - the same at 909 ps; ldc-1100-mask SIGNOFF PASS, ldc_array-1100-mask SIGNOFF OPEN (three tool rows)
+     - +30.7 (SS, sign-off); +373.4 between copies (flat)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 314 nets rerouted
+     - 0 (router and drc)
+     - 12,089 cells and 22,344 SRAM, 57.1% utilization

@@ -55,3 +55,59 @@ ldc_array-1100,setup_slack_ns,-0.196051
 ldc_array-1100,synth_cells,0
 ldc_array-1100,timed_endpoints,1784
 ldc_array-1100,wire_length_um,854.368
+ldc-mask,bench_shared_pixels_per_cycle,1
+ldc-mask,bench_worst_row_pixels_per_cycle,0.9968
+ldc-mask,cell_area_um2,12245.8
+ldc-mask,core_area_um2,60664.8
+ldc-mask,die_area_um2,62855.3
+ldc-mask,excepted_endpoints,3472
+ldc-mask,exceptions,13
+ldc-mask,hold_slack_ns,0.01073
+ldc-mask,max_delays_ns,1
+ldc-mask,period_ns,1
+ldc-mask,power_mw,37.4598
+ldc-mask,setup_slack_ns,0.029859
+ldc-mask,synth_cells,54059
+ldc-mask,timed_endpoints,68403
+ldc-mask,wire_length_um,750354
+ldc_array-mask,cell_area_um2,0
+ldc_array-mask,core_area_um2,254284
+ldc_array-mask,die_area_um2,254284
+ldc_array-mask,excepted_endpoints,32
+ldc_array-mask,exceptions,8
+ldc_array-mask,hold_slack_ns,-0.174284
+ldc_array-mask,max_delays_ns,1
+ldc_array-mask,period_ns,1
+ldc_array-mask,power_mw,149.839
+ldc_array-mask,setup_slack_ns,-0.147927
+ldc_array-mask,synth_cells,0
+ldc_array-mask,timed_endpoints,1784
+ldc_array-mask,wire_length_um,854.368
+ldc-1100-mask,bench_shared_pixels_per_cycle,1
+ldc-1100-mask,bench_worst_row_pixels_per_cycle,0.9968
+ldc-1100-mask,cell_area_um2,12089
+ldc-1100-mask,core_area_um2,60664.8
+ldc-1100-mask,die_area_um2,62855.3
+ldc-1100-mask,excepted_endpoints,3472
+ldc-1100-mask,exceptions,13
+ldc-1100-mask,hold_slack_ns,0.005878
+ldc-1100-mask,max_delays_ns,0.909
+ldc-1100-mask,period_ns,0.909
+ldc-1100-mask,power_mw,41.1938
+ldc-1100-mask,setup_slack_ns,0.030677
+ldc-1100-mask,synth_cells,54092
+ldc-1100-mask,timed_endpoints,68403
+ldc-1100-mask,wire_length_um,761465
+ldc_array-1100-mask,cell_area_um2,0
+ldc_array-1100-mask,core_area_um2,254284
+ldc_array-1100-mask,die_area_um2,254284
+ldc_array-1100-mask,excepted_endpoints,32
+ldc_array-1100-mask,exceptions,8
+ldc_array-1100-mask,hold_slack_ns,-0.164816
+ldc_array-1100-mask,max_delays_ns,0.909
+ldc_array-1100-mask,period_ns,0.909
+ldc_array-1100-mask,power_mw,164.775
+ldc_array-1100-mask,setup_slack_ns,-0.201731
+ldc_array-1100-mask,synth_cells,0
+ldc_array-1100-mask,timed_endpoints,1784
+ldc_array-1100-mask,wire_length_um,854.368
