@@ -329,7 +329,7 @@ the spares went in. Each item below names its fix and what covers it.
        and the patched RTL is written in that form, with its new logic off
        the critical paths.
      - the ``equiv`` and ``rtl`` checks of the ECO's sign-off
-       configuration
+       configuration (pass at both grades, runs/019-release-1.2.1)
    * - S4
      - Editing rtl/ and tb/ in place breaks the lock and the
        specification's ECO rule, and a ``[frozen]`` start rebuilt by the
@@ -338,7 +338,8 @@ the spares went in. Each item below names its fix and what covers it.
      - The change is a set of patches in eco/ that make applies to a copy,
        and the base is rebuilt from the same tree and thread count and
        compared with the digest committed at release 1.2 (eco/base/).
-     - the ``lock`` check, and ``make check-base-digest`` on each grade
+     - the ``lock`` check, and ``make check-base-digest`` on each grade's
+       base and changed layout (runs/017-release-1.2, runs/019-release-1.2.1)
    * - S5
      - The ECO's reroute moves untouched nets and clock trunks, which the
        ``[frozen]`` clock-tree check does not see, and the 1.1 GHz grade
@@ -347,3 +348,6 @@ the spares went in. Each item below names its fix and what covers it.
      - Only the changed nets are rerouted, with a goal on the number of
        rerouted nets, and every cluster holds two hold buffers.
      - the ``frozen`` check's figures and hold at FF of the ECO's sign-off
+       (310 and 314 nets rerouted, hold +10.7 ps and +5.9 ps, runs/019).
+       Held wires still see the new wires' coupling: the 1.1 GHz grade's
+       clock arrives 7.8 ps later than in release 1.2 (runs/019)

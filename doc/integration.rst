@@ -69,7 +69,10 @@ Releases
 --------
 
 Each release is a commit that ``make signoff`` and ``make handoff`` (with
-``GRADE=1100`` for the faster grade) rebuild from a clean checkout.
+``GRADE=1100`` for the faster grade) rebuild from a clean checkout. Release
+1.2.1, a change in metal only, is rebuilt by ``make signoff PARTS=changes``
+and ``make CHANGE=mask handoff``: the base from the same tree, checked against
+release 1.2's committed digest, then the change on it.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +95,30 @@ Each release is a commit that ``make signoff`` and ``make handoff`` (with
        pins, keep-out and function are unchanged. The 1.1 GHz grade's bus
        hold delay now sits on both sides.
    * - 1.2.1
-     - not released
-     - the lens-circle mask (``RHO_MAX`` at 0x088) in metal and vias only on
-       release 1.2's base layers; the base masks stay those of release 1.2
+     - df625f2
+     - the lens-circle mask (``RHO_MAX`` at 0x088, reset 0xFF) in metal and
+       vias only on release 1.2's base layers: the base masks, the placed
+       cells, ports, pins, outline, clock tree and M8 and M9 stay those of
+       release 1.2; new M1 to M7 wires and vias, new views, GDS and hand-off
+       files (``ldc-mask.*``, ``ldc-1100-mask.*``) and a new model. With
+       ``RHO_MAX`` at its reset value the block behaves as release 1.2.
 
 A chip that takes release 1.2 must take its views and GDS together; the views
 of release 1.1 do not hold the spare flops' clock loads.
+
+A chip that takes release 1.2.1 takes its GDS, views, netlist, parasitics and
+model together from build/handoff-mask (build/handoff-1100-mask): the views
+of release 1.2 time the same ports and clocks, but not the mask's logic, and
+release 1.2's model has no ``RHO_MAX``. The change keeps every clock buffer,
+sink and clock wire, but its new wires add coupling capacitance to clock nets
+near them. At the released grade the clock insertion stays within 1 ps of
+release 1.2's below (sign-off mean latency at the registers 242.0 ps against
+241.1 ps). At the 1.1 GHz grade, where the change's wires pass the clock's
+root net (``clknet_0_clk``, 10.7 fF in release 1.2, 15.6 fF with the
+change), it is 7.8 ps later: 244.5 ps against 236.7 ps at the registers, and
+258.5 ps mean, 283.7 ps at most with the SRAM clock pins against 252.7 ps and
+275.8 ps (runs/019). The views of each release carry their own insertion, so a
+chip balances to the views of the release it takes.
 
 
 Hand-off files
@@ -107,7 +128,11 @@ Hand-off files
 build/handoff/. ``make handoff GRADE=1100`` builds the same files for the
 1.1 GHz grade into build/handoff-1100/, each named with ``ldc-1100`` in place
 of ``ldc`` (``ldc-1100_SS.spef``, ``ldc-1100_func.sdc``); ``ldc_model.py`` is
-the same in both.
+the same in both. ``make CHANGE=mask handoff`` (with ``GRADE=1100``) builds
+them for release 1.2.1 into build/handoff-mask/ (build/handoff-1100-mask/),
+named ``ldc-mask.*`` (``ldc-1100-mask.*``), from the changed layout, with the
+patched copy's ``ldc_model.py``, which has the mask; the timing views' cell
+is ``ldc`` in every release and grade.
 
 .. list-table::
    :header-rows: 1
