@@ -10,9 +10,23 @@ PLATFORM := /opt/orfs/flow/platforms/asap7
 # with its own build folders, views, hand-off folder and sign-off names (NAME-GRADE), and its own settings in
 # flow/grade_GRADE.tcl.
 GRADE ?=
-GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
+
+# Derivative: empty for the block. DERIVATIVE=NAME builds a derivative with an outline of its own (ldc-NAME, whose
+# array is ldc_array-NAME), from the same RTL, with its settings, floorplan and power grid scripts in flow/NAME/,
+# its flow-only constraints, its own build folders, views and hand-off, and its own sign-off configurations
+# signoff/ldc-NAME.toml and signoff/ldc_array-NAME.toml. It takes no grade and no change of eco/.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+ifneq ($(GRADE)$(CHANGE),)
+$(error DERIVATIVE=$(DERIVATIVE) is a design of its own and does not combine with GRADE or CHANGE)
+endif
+endif
+export LDC_DERIVATIVE := $(DERIVATIVE)
+
+# The suffix of a grade's or a derivative's names
+GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))$(if $(DERIVATIVE),-$(DERIVATIVE))
 export LDC_GRADE := $(GRADE)
-SETTING = $(shell echo 'source flow/settings.tcl; puts [join $(1) " "]' | LDC_GRADE=$(GRADE) tclsh)
+SETTING = $(shell echo 'source flow/settings.tcl; puts [join $(1) " "]' | LDC_GRADE=$(GRADE) LDC_DERIVATIVE=$(DERIVATIVE) tclsh)
 BASE_NAME := $(TOP)$(GRADE_SUFFIX)
 BASE_BUILD := build/$(BASE_NAME)
 
@@ -26,14 +40,17 @@ export LDC_CHANGE := $(CHANGE)
 NAME := $(BASE_NAME)$(CHANGE_SUFFIX)
 BUILD := build/$(NAME)
 SLOW_LIBS := $(call SETTING,$$slow_libs)
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
-GRADE_FILES := $(GRADE_SETTINGS) $(if $(GRADE),$(call SETTING,$$flow_sdc))
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)$(if $(DERIVATIVE),flow/$(DERIVATIVE)/settings.tcl)
+GRADE_FILES := $(GRADE_SETTINGS) $(if $(GRADE)$(DERIVATIVE),$(call SETTING,$$flow_sdc))
 CLK_PERIOD := $(call SETTING,$$clk_period)
 ifneq ($(GRADE),)
 export LDC_CLK_PERIOD := $(CLK_PERIOD)
 endif
 # The sign-off configurations take the grade as a variable, which names the design NAME-GRADE
 SIGNOFF_VARS := $(if $(GRADE),-D grade=$(GRADE_SUFFIX))
+# A derivative is judged through configurations of its own
+BLOCK_CONFIG := signoff/$(TOP)$(if $(DERIVATIVE),-$(DERIVATIVE)).toml
+ARRAY_CONFIG := signoff/ldc_array$(if $(DERIVATIVE),-$(DERIVATIVE)).toml
 
 include tools/tools.mk
 
@@ -73,15 +90,17 @@ $(BUILD)/synth/synchronizers.txt: $(BUILD)/synth/inputs.sha
 
 synth: $(BUILD)/synth/$(TOP).v $(BUILD)/synth/synchronizers.txt
 
-# Layout stages, each from the checkpoint before it
+# Layout stages, each from the checkpoint before it. A derivative runs its own floorplan and power grid scripts.
+STAGE_DIR = $(if $(and $(DERIVATIVE),$(filter floorplan pdn,$(1))),flow/$(DERIVATIVE)/$(1),flow/$(1))
+
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call stamp,$(2) $(SETTINGS) flow/$(3).tcl)
+	$$(call stamp,$(2) $(SETTINGS) $(call STAGE_DIR,$(3)).tcl)
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
-	@echo "$(1): running flow/$(3).tcl"
+	@echo "$(1): running $(call STAGE_DIR,$(3)).tcl"
 	@mkdir -p $(BUILD)/$(1)
-	$$(call ROUTER,flow/$(3).tcl) 2>&1 | tee $(BUILD)/$(1)/$(1).log
+	$$(call ROUTER,$(call STAGE_DIR,$(3)).tcl) 2>&1 | tee $(BUILD)/$(1)/$(1).log
 	$$(call CHECK_SDC_LOG,$(BUILD)/$(1)/$(1).log)
 
 $(1): $(BUILD)/$(1)/$(TOP).odb
@@ -118,7 +137,7 @@ final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 # Timing checks of the sign-off on the final layout, each run in a folder of its own
 SIGNOFF_OUT ?= build/signoff/$(NAME)_timing
 signoff-timing: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/ldc.toml $(SIGNOFF_VARS) --only slack,electrical,clocks -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(BLOCK_CONFIG) $(SIGNOFF_VARS) --only slack,electrical,clocks -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # Clock tree figures at SS, against the limits in flow/settings.tcl
 CLOCK_STAGE ?= cts
@@ -173,11 +192,11 @@ ci-sim:
 	grep -qx 'BENCH PASS' $(SIM_BUILD)/sram_tb/run.log
 
 ci-bench:
-	signoff run signoff/ldc.toml $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(NAME)_bench
-	signoff run signoff/ldc_array.toml $(SIGNOFF_VARS) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_array$(GRADE_SUFFIX)_bench
+	signoff run $(BLOCK_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(NAME)_bench
+	signoff run $(ARRAY_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_array$(GRADE_SUFFIX)_bench
 
 ci-early: $(BUILD)/gpl/$(TOP).odb array-early
-	signoff run signoff/ldc.toml $(SIGNOFF_VARS) --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(NAME)_early
+	signoff run $(BLOCK_CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/gpl/$(TOP).def -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(NAME)_early
 
 # Scan shift of the final netlist through every chain. The kit's cell models name the RVT cells only, so a
 # run-time copy under the build folder gives them the LVT and SLVT names (primitives once).
@@ -238,6 +257,22 @@ base-digest: $(BUILD)/final/$(TOP).odb
 check-base-digest: $(BUILD)/final/$(TOP).odb
 	python3 flow/base_digest.py $(BUILD)/final/$(TOP).def --check $(BASE_DIGEST)
 
+# Bump feed points on a derivative's own M9 straps, committed as signoff/NAME_power.toml, and their check on the
+# final layout (all but the two title lines, which name the layout read)
+POWER_TABLE := signoff/$(NAME)_power.toml
+.PHONY: power-sources check-power-sources
+
+power-sources: $(BUILD)/pdn/$(TOP).odb
+	@test -n "$(DERIVATIVE)" || { echo "power-sources: the block's own table is signoff/ldc_power.toml"; exit 1; }
+	python3 flow/power_sources.py $(BUILD)/pdn/$(TOP).def --output $(POWER_TABLE) \
+	    --title "Paragonite-LDC $(DERIVATIVE) derivative: power analysis on its own outline"
+
+check-power-sources: $(BUILD)/final/$(TOP).odb
+	python3 flow/power_sources.py $(BUILD)/final/$(TOP).def --output $(BUILD)/final/power.toml --title check
+	diff -u <(tail -n +3 $(POWER_TABLE)) <(tail -n +3 $(BUILD)/final/power.toml) || \
+	    { echo "check-power-sources: $(POWER_TABLE) does not match the straps of $(BUILD)/final/$(TOP).def"; exit 1; }
+	@echo "check-power-sources: $(POWER_TABLE) matches the M9 straps of $(BUILD)/final/$(TOP).def"
+
 # Picture of the placed layout
 picture: $(BUILD)/place/$(TOP).odb
 	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/$(TOP).png QT_QPA_PLATFORM=offscreen \
@@ -263,7 +298,7 @@ array-netlist: $(ARRAY_BUILD)/synth/$(ARRAY).v
 
 # Check the array's constraints on the netlist, before any layout
 array-early: $(ARRAY_BUILD)/synth/$(ARRAY).v
-	signoff run signoff/$(ARRAY).toml $(SIGNOFF_VARS) --early $< -j $(THREADS) --out build/signoff/ci_array_early$(GRADE_SUFFIX)
+	signoff run $(ARRAY_CONFIG) $(SIGNOFF_VARS) --early $< -j $(THREADS) --out build/signoff/ci_array_early$(GRADE_SUFFIX)
 
 # Block views from the final layout, one corner a session, built under the build folder and copied to views/.
 # A grade's views carry its name: views/ldc-GRADE.lef and views/ldc-GRADE_CORNER.lib. A change's views are
@@ -347,7 +382,7 @@ array-flat: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LIBS)
 # and the grade is in the name of each of its files (ldc-GRADE.gds, ldc-GRADE_ss.lib and so on).
 HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)$(CHANGE_SUFFIX)
 HANDOFF_MODES := func shift
-GRADE_TITLE := $(if $(GRADE),$(GRADE) MHz grade,1000 MHz grade, as released)$(if $(CHANGE), with the change of eco/$(CHANGE)) ($(NAME))
+GRADE_TITLE := $(if $(DERIVATIVE),$(DERIVATIVE) derivative at 1000 MHz,$(if $(GRADE),$(GRADE) MHz grade,1000 MHz grade, as released))$(if $(CHANGE), with the change of eco/$(CHANGE)) ($(NAME))
 # A change's hand-off carries the patched copy's model, which has the change
 HANDOFF_MODEL := $(if $(CHANGE),build/eco/$(CHANGE)$(GRADE_SUFFIX)/src/model/ldc_model.py,model/ldc_model.py)
 
@@ -391,6 +426,13 @@ SIGNOFF_JOBS ?= 10
 PARTS ?= base changes
 
 signoff:
-	MAKE="$(MAKE)" GRADE="$(GRADE)" PARTS="$(PARTS)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
+	MAKE="$(MAKE)" GRADE="$(GRADE)" $(if $(DERIVATIVE),DERIVATIVE="$(DERIVATIVE)" )PARTS="$(PARTS)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
+
+# Changes of eco/ are made on a grade's base layout only
+ifeq ($(DERIVATIVE),)
 include eco/eco.mk
 include eco/layout.mk
+else
+eco-%:
+	@echo "$@: the derivative $(DERIVATIVE) takes no change of eco/"; exit 1
+endif

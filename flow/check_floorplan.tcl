@@ -75,11 +75,16 @@ if {abs($utilization - $target_utilization) > 0.02} { fail $message } else { pas
 set message [format "outline %.1f x %.1f um, aspect %.2f, core height at least %.0f um" $die_width $die_height \
     [expr {$die_width / $die_height}] $min_core_height]
 if {$die_width <= $die_height || $core_y1 - $core_y0 < $min_core_height - 0.01} { fail $message } else { pass $message }
+if {[info exists die_area_limit]} {
+    set message [format "die area %.1f um2, at most %.1f" [expr {$die_width * $die_height}] $die_area_limit]
+    if {$die_width * $die_height > $die_area_limit} { fail $message } else { pass $message }
+}
 
 # SRAM columns: MY west of each channel, R0 east of it, flush with the south edge, bank pairs stacked
 set sram_size [dict get $sizes $sram_master]
 set expected_x [list $core_x0 [expr {$core_x0 + [lindex $sram_size 0] + $sram_channel}] \
-    [expr {$core_x1 - 2 * [lindex $sram_size 0] - $sram_channel}] [expr {$core_x1 - [lindex $sram_size 0]}]]
+    [expr {$core_x1 - $sram_east_inset - 2 * [lindex $sram_size 0] - $sram_channel}] \
+    [expr {$core_x1 - $sram_east_inset - [lindex $sram_size 0]}]]
 set banks 0
 foreach component $components {
     lassign $component name master x y orient

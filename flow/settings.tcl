@@ -168,6 +168,16 @@ if {$grade ne ""} {
     set view_library ${top}_$grade
 }
 
+# Derivative
+# A derivative of the block with an outline of its own (make DERIVATIVE=NAME) keeps its settings in
+# flow/NAME/settings.tcl, read last, and runs its own floorplan and power grid scripts beside them.
+set sram_east_inset 0.0
+set derivative [expr {[info exists ::env(LDC_DERIVATIVE)] ? $::env(LDC_DERIVATIVE) : ""}]
+if {$derivative ne ""} {
+    if {$grade ne ""} { error "settings: the derivative $derivative takes no grade" }
+    source flow/$derivative/settings.tcl
+}
+
 # Read the flow-only constraints of the grade, after the shared ones
 proc read_flow_constraints {} {
     foreach file $::flow_sdc {

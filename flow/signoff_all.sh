@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Whole sign-off of both levels, at the released grade or at the grade named in GRADE: the base layout, and each
-# metal-only change of eco/ made on it.
+# metal-only change of eco/ made on it. With DERIVATIVE, the derivative's block and array alone, judged through
+# their own configurations, with no change of eco/.
 #
 # PARTS names what is judged: "base changes" (the default) judges the base and every change side by side;
 # "changes" still builds the base and checks it against its committed digest and spare table, but judges only the
@@ -12,9 +13,12 @@ jobs=${2:-10}
 parts=${PARTS:-base changes}
 make_command=${MAKE:-make}
 grade=${GRADE:-}
-suffix=${grade:+-$grade}
+derivative=${DERIVATIVE:-}
+suffix=${grade:+-$grade}${derivative:+-$derivative}
 block=ldc$suffix
 array=ldc_array$suffix
+block_config=signoff/ldc.toml
+array_config=signoff/ldc_array.toml
 # Each grade's runs, steps and summary stand under its own names
 out=build/signoff
 steps=$out/steps$suffix
@@ -22,6 +26,13 @@ summary=$out/summary$suffix.txt
 grade_make=(GRADE="$grade")
 grade_vars=()
 [ -n "$grade" ] && grade_vars=(-D "grade=$suffix")
+if [ -n "$derivative" ]; then
+    [ -n "$grade" ] && { echo "signoff: the derivative $derivative takes no grade"; exit 1; }
+    grade_make=(DERIVATIVE="$derivative")
+    block_config=signoff/$block.toml
+    array_config=signoff/$array.toml
+    parts=base
+fi
 mkdir -p "$steps"
 : > "$summary"
 started=$(date +%s)
@@ -141,15 +152,18 @@ base_part() {
             own_check "$block" array-flat $make_command "${m[@]}" array-flat || status=1
             own_check "$block" check-array-rtl $make_command "${m[@]}" check-array-rtl || status=1
             own_check "$block" reset-xcheck $make_command "${m[@]}" ci-sim || status=1
+            if [ -n "$derivative" ]; then
+                own_check "$block" check-power-sources $make_command "${m[@]}" check-power-sources || status=1
+            fi
         fi
         exit $status
     ) &
     local own=$!
     if judged base; then
         judge "$block" "$steps/signoff_$block.log" \
-            signoff run signoff/ldc.toml "${grade_vars[@]}" -j "$jobs" --record --out "$out/$block" || failed=1
+            signoff run "$block_config" "${grade_vars[@]}" -j "$jobs" --record --out "$out/$block" || failed=1
         judge "$array" "$steps/signoff_$array.log" \
-            signoff run signoff/ldc_array.toml "${grade_vars[@]}" -j "$jobs" --record --out "$out/$array" || failed=1
+            signoff run "$array_config" "${grade_vars[@]}" -j "$jobs" --record --out "$out/$array" || failed=1
     fi
     wait $own || failed=1
     return $failed

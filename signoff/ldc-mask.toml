@@ -1,7 +1,7 @@
 # Paragonite-LDC block with the lens-circle mask, made in metal only on release 1.2
 # Run from the patched copy that make eco-copy writes (build/eco/mask/src, and build/eco/mask-1100/src at the
 # 1.1 GHz grade), whose RTL, bench, model and specification carry the change. -D grade=-1100 judges the change on the 1.1 GHz grade.
-include = ["signoff/ldc.limits.toml", "signoff/grade/ldc$grade-mask.toml", "signoff/ldc_common.toml"]
+include = ["signoff/ldc.limits.toml", "signoff/grade/ldc$grade-mask.toml", "signoff/ldc_common.toml", "signoff/ldc_power.toml"]
 name = "ldc$grade-mask"
 patience = 3
 
