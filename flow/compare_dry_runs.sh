@@ -27,8 +27,10 @@ dry_runs() {
     git archive "$rev" | tar -x -C "$tree"
     local index=0
     for set in "${target_sets[@]}"; do
-        (cd "$tree" && make -n $set THREADS=8) > "$out/$index.txt" 2>&1
-        echo "exit $?" >> "$out/$index.txt"
+        # Drop the clock times, durations and Makefile line numbers of the messages
+        (cd "$tree" && make -n $set THREADS=8) 2>&1 | sed -E 's/^\[[0-9:]+\]/[time]/; s/\([0-9]+ s\)/(N s)/; s/(Makefile|\.mk):[0-9]+:/\1:N:/' \
+            > "$out/$index.txt"
+        echo "exit ${PIPESTATUS[0]}" >> "$out/$index.txt"
         index=$((index + 1))
     done
 }
