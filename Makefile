@@ -378,6 +378,28 @@ array-flat: $(ARRAY_BUILD)/synth/$(ARRAY).v $(VIEW_LIBS)
 	done; done
 	FLAT_SIDE=compare FLAT_WORK=$(FLAT_WORK) tclsh flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/compare.log
 
+# Figures of a floorplan at global route, and flat timing of its array from views with estimated parasitics, so
+# that floorplans are compared before detailed routing
+EARLY_VIEWS := $(BUILD)/grt_views
+.PHONY: floorplan-figures congestion-picture early-flat
+
+floorplan-figures: $(BUILD)/grt/$(TOP).odb
+	$(call ROUTER,flow/floorplan_figures.tcl) 2>&1 | grep '^figures:' | tee $(BUILD)/grt/figures.txt
+	grep -E '^(Total |worst slack|\[INFO GRT-(9011|0018)\])' $(BUILD)/grt/grt.log | tee -a $(BUILD)/grt/figures.txt
+
+congestion-picture: $(BUILD)/grt/$(TOP).odb flow/congestion_picture.py
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} flow/congestion_picture.py --def $(BUILD)/grt/$(TOP).def \
+	    --report $(BUILD)/grt/congestion.rpt --sram-lef $(lastword $(LAYOUT_LEFS)) --png $(BUILD)/grt/congestion.png \
+	    --title "$(notdir $(BUILD)), global route"
+
+early-flat: $(BUILD)/grt/$(TOP).odb $(ARRAY_BUILD)/synth/$(ARRAY).v
+	mkdir -p $(EARLY_VIEWS)
+	for corner in none SS TT FF; do \
+	    VIEWS_STAGE=grt VIEWS_DIR=$(EARLY_VIEWS) VIEWS_CORNER=$$corner $(call ROUTER,flow/views.tcl) \
+	        > $(EARLY_VIEWS)/views_$$corner.log 2>&1 || { tail -n 20 $(EARLY_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory array-flat VIEW_HOME=$(EARLY_VIEWS) FLAT_WORK=$(BUILD)/grt_flat
+
 # Hand-off folder for chip integration, with a manifest of checksums. A grade's folder is build/handoff-GRADE,
 # and the grade is in the name of each of its files (ldc-GRADE.gds, ldc-GRADE_ss.lib and so on).
 HANDOFF_DIR := build/handoff$(GRADE_SUFFIX)$(CHANGE_SUFFIX)

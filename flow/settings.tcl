@@ -97,6 +97,9 @@ set spare_tie_fanout 24
 set spare_register_pattern {u_regs.g_staged*}
 set spare_register_clusters 4
 set spare_register_flops {pclk 6 clk 2}
+# Clusters nearest the staging registers that carry more buffers, and the buffers they add
+set spare_buffer_clusters 0
+set spare_buffer_gates {}
 
 # Placement
 set place_density 0.62

@@ -20,13 +20,14 @@ SPARE = re.compile(r"^spare_c(\d+)_([A-Za-z0-9]+?)(?:_(clk|pclk))?_(\d+)$")
 def read_settings():
     """Return the spare plan from flow/settings.tcl."""
     script = ("source flow/settings.tcl; puts [list $spare_flavour $spare_flop $spare_flops $spare_gates $spare_tie "
-              "$spare_register_clusters $spare_register_flops]")
+              "$spare_register_clusters $spare_register_flops $spare_buffer_clusters $spare_buffer_gates]")
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     words = subprocess.run(["tclsh"], input=f"foreach w {{{output.strip()}}} {{puts $w}}", capture_output=True,
                            text=True, check=True).stdout.splitlines()
-    flavour, flop, flops, gates, tie, register_clusters, register_flops = words
+    flavour, flop, flops, gates, tie, register_clusters, register_flops, buffer_clusters, buffer_gates = words
     gates = gates.split()
     register_flops = register_flops.split()
+    buffer_gates = buffer_gates.split()
     return {
         "flavour": flavour,
         "flop": flop,
@@ -35,6 +36,8 @@ def read_settings():
         "tie": tie,
         "register_clusters": int(register_clusters),
         "register_flops": {register_flops[i]: int(register_flops[i + 1]) for i in range(0, len(register_flops), 2)},
+        "buffer_clusters": int(buffer_clusters),
+        "buffer_gates": {buffer_gates[i]: int(buffer_gates[i + 1]) for i in range(0, len(buffer_gates), 2)},
     }
 
 
@@ -88,6 +91,7 @@ def main():
 
     # Check each cluster's content: generic, or beside the register file
     register_clusters = 0
+    buffer_clusters = 0
     for cluster, cells in sorted(clusters.items()):
         counts = collections.Counter((kind, clock) for _, kind, clock, _, _ in cells if kind != plan["tie"])
         flops = {clock: counts[(plan["flop"], clock)] for clock in ("clk", "pclk")}
@@ -98,13 +102,21 @@ def main():
             expected_flops = {"clk": plan["flops"], "pclk": 0}
         if flops != expected_flops:
             errors.append(f"cluster {cluster}: flops {flops}, planned {expected_flops}")
-        for kind, count in plan["gates"].items():
+        # A cluster beside the register file may carry the extra buffers
+        extra = plan["buffer_gates"] if plan["buffer_gates"] and all(
+            counts[(kind, "")] == plan["gates"].get(kind, 0) + count for kind, count in plan["buffer_gates"].items()) else {}
+        if extra:
+            buffer_clusters += 1
+        for kind in set(plan["gates"]) | set(extra):
+            count = plan["gates"].get(kind, 0) + extra.get(kind, 0)
             if counts[(kind, "")] != count:
                 errors.append(f"cluster {cluster}: {counts[(kind, '')]} {kind}, planned {count}")
         if not any(kind == plan["tie"] for _, kind, _, _, _ in cells):
             errors.append(f"cluster {cluster}: no tie cell")
     if register_clusters != plan["register_clusters"]:
         errors.append(f"{register_clusters} clusters hold pclk flops, planned {plan['register_clusters']}")
+    if buffer_clusters != plan["buffer_clusters"]:
+        errors.append(f"{buffer_clusters} clusters carry the extra buffers, planned {plan['buffer_clusters']}")
     if errors:
         for error in errors:
             print(f"spare_table: {error}")

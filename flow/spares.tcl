@@ -85,6 +85,10 @@ foreach point $spare_points {
     incr index
 }
 set register_clusters [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_register_clusters - 1}]] { lindex $entry 0 }]
+set buffer_clusters [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_buffer_clusters - 1}]] { lindex $entry 0 }]
+if {[llength $buffer_clusters]} {
+    puts "spares: clusters [join [lsort -integer $buffer_clusters] {, }] add $spare_buffer_gates"
+}
 puts [format "spares: %d clusters, staging registers centred at (%.1f, %.1f), clusters %s hold pclk flops" \
     [llength $spare_points] $staged_x $staged_y [join [lsort -integer $register_clusters] ", "]]
 
@@ -128,6 +132,9 @@ foreach point $spare_points {
         lappend cells [list $spare_flop clk $spare_flops]
     }
     foreach {kind count} $spare_gates { lappend cells [list $kind "" $count] }
+    if {$cluster in $buffer_clusters} {
+        foreach {kind count} $spare_buffer_gates { lappend cells [list $kind "" $count] }
+    }
 
     # Lay the cells left to right, spare_row_width wide, rows upward from below the point
     set instances {}

@@ -30,3 +30,9 @@ set flow_sdc {constraints/ldc-compact_flow.sdc}
 # View names
 set view_name $top-compact
 set view_library ${top}_compact
+
+# Spare cells
+# The clusters beside the register file carry three more buffers each, since a change there took every spare
+# buffer within 50 um of its slowest nets (doc/plan.rst, Spare cells).
+set spare_buffer_clusters 8
+set spare_buffer_gates {BUFx2 1 BUFx4 2}
