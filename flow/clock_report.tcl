@@ -53,6 +53,19 @@ foreach clock {clk pclk} {
         incr failures
     }
 }
+# Report the root nets' capacitance, which a later metal-only change can raise by coupling onto them
+if {$stage ni {cts grt place}} {
+    foreach clock {clk pclk} {
+        foreach name [list $clock clknet_0_$clock] {
+            with_output_to_variable text { report_net -digits 2 $name }
+            if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire] || ![regexp {Total capacitance: ([0-9.-]+)} $text -> total]} {
+                error "clock_report: no capacitance of the root net $name"
+            }
+            puts [format "clock_report: %s root net %s wire %.2f fF, with pins %s fF" $clock $name $wire $total]
+        }
+    }
+}
+
 set expected [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }] $sram_master]]
 lassign [measure_clock clk] sinks srams
 if {$srams != $expected} {

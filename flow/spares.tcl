@@ -131,10 +131,11 @@ foreach point $spare_points {
     } else {
         lappend cells [list $spare_flop clk $spare_flops]
     }
-    foreach {kind count} $spare_gates { lappend cells [list $kind "" $count] }
+    set gates [dict create {*}$spare_gates]
     if {$cluster in $buffer_clusters} {
-        foreach {kind count} $spare_buffer_gates { lappend cells [list $kind "" $count] }
+        foreach {kind count} $spare_buffer_gates { dict incr gates $kind $count }
     }
+    dict for {kind count} $gates { lappend cells [list $kind "" $count] }
 
     # Lay the cells left to right, spare_row_width wide, rows upward from below the point
     set instances {}
