@@ -154,24 +154,29 @@ ci-equivalence: $(BUILD)/gpl/$(TOP).odb
 	$(call EQUIVALENCE,$(FILE_LIST),$(BUILD)/synth/stages,$(BUILD)/gpl/$(TOP).v,$(BUILD)/equivalence)
 
 # Continuous integration. The released grade: model, benches, flow through global placement, equivalence and
-# early sign-off. Beside it, the faster grade (CI_GRADE): its synthesis and flow through global placement, the
-# floorplan check and the early sign-off of both levels, with its log in build/ci-grade.log.
+# early sign-off. Beside it, the faster grade (CI_GRADE) and the derivative (CI_DERIVATIVE): each one's synthesis
+# and flow through global placement, the floorplan check and the early sign-off of both levels, with their logs
+# in build/ci-grade.log and build/ci-derivative.log.
 SIGNOFF_OUT := build/signoff
 CI_GRADE := 1100
+CI_DERIVATIVE := compact
 
 ci:
 	@mkdir -p build
-	@echo "ci: grade $(CI_GRADE) beside the released grade, log in build/ci-grade.log"
+	@echo "ci: grade $(CI_GRADE) and the $(CI_DERIVATIVE) derivative beside the released grade, logs in build/ci-grade.log and build/ci-derivative.log"
 	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory DERIVATIVE=$(CI_DERIVATIVE) ci-grade > build/ci-derivative.log 2>&1 & derivative=$$!; \
 	status=0; $(MAKE) --no-print-directory ci-released || status=1; \
 	if wait $$grade; then echo "ci: grade $(CI_GRADE) passed"; \
 	else echo "ci: grade $(CI_GRADE) failed"; tail -n 40 build/ci-grade.log; status=1; fi; \
+	if wait $$derivative; then echo "ci: the $(CI_DERIVATIVE) derivative passed"; \
+	else echo "ci: the $(CI_DERIVATIVE) derivative failed"; tail -n 40 build/ci-derivative.log; status=1; fi; \
 	[ $$status -eq 0 ] && echo "ci: every stage passed"; exit $$status
 
 ci-released: ci-model ci-sim ci-bench ci-flow ci-equivalence ci-early
 
 ci-grade: ci-flow ci-early
-	@echo "ci: grade $(GRADE) through global placement and its early sign-off passed"
+	@echo "ci: $(if $(DERIVATIVE),the $(DERIVATIVE) derivative,grade $(GRADE)) through global placement and its early sign-off passed"
 
 ci-model:
 	python3 -m pytest -q model
