@@ -452,8 +452,12 @@ handoff: $(BUILD)/final/$(TOP).gds $(addprefix $(VIEW_HOME)/,$(VIEW_FILES)) $(fo
 SIGNOFF_JOBS ?= 10
 PARTS ?= base changes
 
+# The script takes make through SIGNOFF_MAKE so that make -n prints it rather than runs it: it starts sign-off runs
+# of its own, which no -n reaches.
+SIGNOFF_MAKE := $(MAKE)
+
 signoff:
-	MAKE="$(MAKE)" GRADE="$(GRADE)" $(if $(DERIVATIVE),DERIVATIVE="$(DERIVATIVE)" )PARTS="$(PARTS)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
+	MAKE="$(SIGNOFF_MAKE)" GRADE="$(GRADE)" $(if $(DERIVATIVE),DERIVATIVE="$(DERIVATIVE)" )PARTS="$(PARTS)" flow/signoff_all.sh $(THREADS) $(SIGNOFF_JOBS)
 
 # Changes of eco/ are made on a grade's base layout only
 ifeq ($(DERIVATIVE),)
