@@ -351,3 +351,83 @@ the spares went in. Each item below names its fix and what covers it.
        (310 and 314 nets rerouted, hold +10.7 ps and +5.9 ps, runs/019).
        Held wires still see the new wires' coupling: the 1.1 GHz grade's
        clock arrives 7.8 ps later than in release 1.2 (runs/019)
+
+The plan of release 1.3 (a compact derivative of the block, at least 21%
+smaller, with every target held) was read for faults before its floorplan was
+laid out. Each item below names its fix and what covers it; C6 was found while
+the release ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - C1
+     - The bus hold between copies rests on the pass-through's wire alone
+       (+14.7 ps with the receiving ``clk`` 100 ps late at the released
+       grade), and a narrower die shortens that wire by about 16%.
+     - fixed
+     - Flow-only hold budgets on both bus sides from the first placement
+       (80 ps on the output side, 45 ps on the input side,
+       constraints/ldc-compact_flow.sdc), and the bus hold by flat timing
+       among the figures that chose the floorplan.
+     - ``make early-flat`` of both floorplans at global route (+109.1 and
+       +119.4 ps) and ``make array-flat DERIVATIVE=compact`` on the routed
+       derivative (+91.8 ps), clocks 100 ps apart (runs/020)
+   * - C2
+     - The release run would start three whole sign-offs at once on a
+       machine where one run has taken about 15 GB, and a run killed for
+       memory fails its checks.
+     - fixed
+     - The derivative's release run and the block's default run are run one
+       after the other, or side by side only with fewer jobs, and their
+       peak memory is recorded.
+     - the release run's record (runs/021). The block's default run alone
+       peaked at 34.8 GB (two whole sign-offs side by side at four jobs each)
+   * - C3
+     - A new make variable passed through the sign-off script would judge
+       signoff/ldc.toml on files that a derivative checkout never builds,
+       and route eco/mask onto the derivative's base against a frozen start
+       of another outline.
+     - fixed
+     - ``DERIVATIVE=compact`` has its own build folders and configurations,
+       refuses ``GRADE`` and ``CHANGE``, takes no change of eco/, and every
+       own check runs with its names.
+     - flow/compare_dry_runs.sh (make -n of the released targets as at
+       df625f2) and the derivative's own release run (runs/021)
+   * - C4
+     - Judged through signoff/ldc_array.toml, the derivative's array would be
+       covered by the released ``ldc_array:`` pending rows, so a real miss
+       of its own would read OPEN.
+     - fixed
+     - Top configurations of its own, signoff/ldc-compact.toml and
+       signoff/ldc_array-compact.toml, with ``ldc_array-compact:`` rows of
+       its own.
+     - the array's report, whose every open item cites an
+       ``ldc_array-compact:`` row (runs/021)
+   * - C5
+     - Extra spacing on the clock root is already the tree builder's
+       default, and the coupling seen in release 1.2.1 came from wires
+       crossing on neighbouring layers.
+     - fixed
+     - check-clock reports the root nets' capacitance, and
+       doc/integration.rst gives a guard band of 10 ps of insertion delay
+       for later metal-only changes of any release.
+     - ``make check-clock`` (clknet_0_clk 7.38 fF at the derivative) and the
+       routed derivative's parasitics
+   * - C6
+     - ``make -n signoff`` ran the sign-off script, because its recipe named
+       ``$(MAKE)``, and the script's own sign-off runs then started for
+       real. A dry run of the derivative's sign-off so started a whole run
+       beside the block's default release run, and the memory of the two
+       killed the block's and the change's sign-off runs.
+     - fixed
+     - The recipe takes make through a variable of its own, so that
+       ``make -n signoff`` only prints the script's command line.
+     - ``make -n signoff`` and ``make -n DERIVATIVE=compact signoff``
+       (commit fc00ca8); the block's default run stays to be run again
+       (runs/021)

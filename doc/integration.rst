@@ -121,6 +121,103 @@ change), it is 7.8 ps later: 244.5 ps against 236.7 ps at the registers, and
 chip balances to the views of the release it takes.
 
 
+Compact derivative
+------------------
+
+``ldc-compact`` (release 1.3) is a macro of 253.69 x 192.51 um (48,838 um2,
+22.3% smaller than ``ldc``) for a row of four copies in less room. It has the
+block's RTL, ports, clocks, modes, port budgets and keep-out, and release
+1.2's function: the lens-circle mask of release 1.2.1 was made in metal on
+release 1.2's masks and is not part of the derivative, whose model is
+model/ldc_model.py as released with 1.2. The cell is ``ldc`` in its views,
+as in every grade. Build it with ``make DERIVATIVE=compact`` and ``make
+DERIVATIVE=compact handoff``; its files stand in build/handoff-compact, named
+``ldc-compact.gds``, ``ldc-compact.lef``, ``ldc-compact_ss.lib`` and so on.
+Take its GDS, views, netlist and parasitics together: its cells, clock tree
+and pins are its own, so no file of ``ldc`` can stand in for one of
+``ldc-compact``, and a row holds copies of one of them only.
+
+The pins keep the block's sides, layers and pitches, at offsets that follow
+the smaller outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Offset in ``ldc-compact`` (um)
+   * - ``tbus_in[31]`` to ``tbus_in[0]``
+     - west, M6
+     - y = 88.000 to 103.872, 0.512 apart
+   * - ``tbus_out[31]`` to ``tbus_out[0]``
+     - east, M6
+     - y = 88.000 to 103.872, 0.512 apart
+   * - ``s_axis_*``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north, M5
+     - x = 85.920 to 126.240, 0.576 apart
+   * - ``clk``
+     - north, M5
+     - x = 126.816
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - north, M5
+     - x = 127.392 to 176.928, 0.576 apart
+   * - ``m_axis_*``
+     - south, M5
+     - x = 116.448 to 136.608, 0.576 apart
+   * - Keep-out for the process monitor
+     - northeast corner
+     - x = 231.53 to 251.53, y = 170.35 to 190.35, open above M7
+
+The M8 straps run from edge to edge as in the block, so abutted copies join
+their rails. The clock arrives earlier than in ``ldc``, by the derivative's
+views (development build, runs/020):
+
+.. list-table:: Compact derivative, register arrival after the pin
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``pclk`` earliest
+     - ``pclk`` latest
+   * - SS
+     - 195.3 ps
+     - 239.6 ps
+     - 94.9 ps
+     - 112.2 ps
+   * - TT
+     - 150.8 ps
+     - 182.8 ps
+     - 72.8 ps
+     - 85.6 ps
+   * - FF
+     - 126.7 ps
+     - 151.7 ps
+     - 60.9 ps
+     - 72.0 ps
+
+The derivative's layout asks for more minimum delay on both sides of the
+timing bus than the sign-off budgets, so that its shorter pass-through keeps
+hold between copies: flat timing of its array gives +91.8 ps of bus hold with
+the receiving copy's ``clk`` 100 ps late, and +268.8 ps of bus setup with it
+100 ps early (development build, runs/020).
+
+Clock insertion after a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change made in metal only keeps every clock buffer and clock wire,
+but its new wires can run beside the clock's root nets on the neighbouring
+layers and add coupling capacitance to them. In release 1.2.1 that took the
+1.1 GHz grade's ``clknet_0_clk`` from 10.7 to 15.6 fF and its clock 7.8 ps
+later at every register, about 1.6 ps for each fF (runs/019). The derivative's
+root net holds 7.38 fF of wire (``make DERIVATIVE=compact check-clock``). When
+you balance a chip's clock to any release of ``ldc`` or ``ldc-compact``, leave
+10 ps of insertion delay in hand on each copy's ``clk`` for a later metal-only
+change: a change that adds the 5 fF seen in release 1.2.1 uses 8 ps of it. The
+change's own views then give the new insertion, which the chip takes with its
+GDS.
+
+
 Hand-off files
 --------------
 

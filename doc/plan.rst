@@ -720,6 +720,137 @@ bumps on every M9 strap, 40 um apart along it and staggered between VDD and
 VSS straps, each modelled as three points 6 um apart under its pad.
 
 
+Compact derivative
+------------------
+
+``ldc-compact`` is the block's RTL, function and targets on a smaller
+outline, for a chip with less room for its row of four copies. It carries
+release 1.2's function: the lens-circle mask of release 1.2.1 is a metal-only
+change of release 1.2's masks and is not part of the derivative. You build it
+with ``make DERIVATIVE=compact``; its settings, floorplan and power grid
+scripts are in flow/compact, its flow-only constraints in
+constraints/ldc-compact_flow.sdc, and it is judged through
+signoff/ldc-compact.toml and signoff/ldc_array-compact.toml.
+
+The outline is sized for about 70% utilization at the first placement, from
+release 1.2's cells (9,004 um2 at synthesis, 1,175 um2 more for the scan
+flops, about 200 um2 of taps), its 120 um2 of spares and the 22,344 um2 of
+SRAMs. The SRAM stack and the keep-out above the eastern column set the core
+height to 188.19 um, and the width follows from the area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Block
+     - Compact derivative
+   * - Die (um)
+     - 305.91 x 205.47
+     - 253.69 x 192.51
+   * - Die area (um2)
+     - 62,855
+     - 48,838
+   * - Core (um)
+     - 301.59 x 201.15
+     - 249.37 x 188.19
+   * - Utilization at the first placement
+     - 54.8%
+     - 70.5%
+   * - Western SRAM columns at x (um)
+     - 2.16, 55.41
+     - 2.16, 55.41
+   * - Eastern SRAM columns at x (um)
+     - 217.25, 270.50
+     - 165.03, 218.28
+   * - Centre between the inner columns (um)
+     - 128.5
+     - 76.3
+
+The SRAMs keep the block's four columns of two, flush with the south edge,
+and the narrower core takes its room out of the centre and the strip above
+the SRAMs, which keeps 18 um. A core only as tall as the SRAMs, with the
+eastern columns moved clear of the keep-out, overflowed global routing thirty
+times as much, since every net between the centre and the channels then
+crosses a column on M6 (runs/020-compact-floorplan.rst).
+
+The pins keep the block's rules and pitches, placed from the outline in the
+same way: the timing bus on M6 at the same heights on both edges, 16 pitches
+of 0.512 um each side of mid-height, the north groups on M5 around ``clk`` at
+the centre of the north edge, and the output stream on M5 centred on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Block (um)
+     - Compact derivative (um)
+   * - ``tbus_in[31]`` to ``tbus_in[0]``, west edge, and ``tbus_out``, east edge, at y
+     - 94.528 to 110.400
+     - 88.000 to 103.872
+   * - ``s_axis_tdata[31]`` to ``scan_out[0]``, north edge, at x
+     - 112.032 to 152.352
+     - 85.920 to 126.240
+   * - ``clk``, north edge, at x
+     - 152.928
+     - 126.816
+   * - ``pclk`` to ``apb_pslverr``, north edge, at x
+     - 153.504 to 203.040
+     - 127.392 to 176.928
+   * - ``m_axis_tdata[31]`` to ``m_axis_tlast``, south edge, at x
+     - 142.560 to 162.720
+     - 116.448 to 136.608
+
+The timing bus's pass-through is shorter on the narrower die, so the layout
+asks for 80 ps of minimum delay on the output side and 45 ps on the input
+side (constraints/ldc-compact_flow.sdc), which together cover the copies'
+100 ps clock difference and the 8 ps hold uncertainty with 17 ps to spare
+before any wire. The sign-off modes keep the block's budgets of 0 ps.
+
+The power grid is the block's: the same straps and pitches, M8 from edge to
+edge, and bumps by the same rule on the derivative's own M9 straps (32 VDD
+and 36 VSS pads, signoff/ldc-compact_power.toml, written by ``make
+DERIVATIVE=compact power-sources``). The derivative draws about the block's
+power on 78% of its area, so the drop rises by about a quarter.
+
+Spare cells follow the block's rule on the derivative's lattice: 32 clusters
+(the four nearest the staging registers with ``pclk`` flops) and 748 cells.
+The eight clusters nearest the register file carry one more BUFx2 and two
+more BUFx4 each, because release 1.2.1's change took every spare buffer within
+50 um of its slowest nets beside the register file; they hold five buffers
+each, 40 within reach of the register file against 8 in release 1.2. The
+derivative's table is spares/ldc-compact.csv, and the digest of its base
+layers eco/base/ldc-compact.digest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Supply
+     - Generic change
+     - Margin
+   * - pclk flops
+     - 24
+     - 16
+     - 8
+   * - clk flops
+     - 92
+     - 40
+     - 52
+   * - AOI22 and OAI22
+     - 160
+     - 88
+     - 72
+   * - NAND2 and NOR2
+     - 128
+     - 60
+     - 68
+   * - All gates (XOR2, inverters, buffers and hold buffers included)
+     - 568
+     - 208
+     - 360
+
+
 RTL freeze
 ----------
 
