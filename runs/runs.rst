@@ -248,3 +248,30 @@ Runs
      - 314 nets rerouted
      - 0 (router and drc)
      - 12,089 cells and 22,344 SRAM, 57.1% utilization
+   * - 020-compact-floorplan (columns)
+     - 8e7fb77, ``LDC_ARRANGEMENT=columns``, build/ldc-compact-columns
+     - global route
+     - +31.2 (SS, after repair)
+     - 0
+     - +15.0 (FF)
+     - 353 tracks over the adjusted capacity, all with free tracks
+     - not routed
+     - 48,838 die; 34,731 cells and SRAMs, 74%
+   * - 020-compact-floorplan (inset)
+     - 8e7fb77, ``LDC_ARRANGEMENT=inset``, build/ldc-compact-inset
+     - global route
+     - +17.8 (SS, after repair)
+     - 0
+     - +15.0 (FF)
+     - 10,619 tracks over the adjusted capacity, 1.3% of the die over 100%
+     - not routed
+     - 48,872 die; 35,076 cells and SRAMs, 75%
+   * - 020-compact-floorplan (chosen)
+     - 3b51bc2, ``make DERIVATIVE=compact final`` and a partial sign-off run
+     - final, GDS; sign-off placement to sdc, all passed
+     - +42.9 (SS, sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0 (router)
+     - 0 (router)
+     - 48,838 die; 12,173 cells and 22,344 SRAM
