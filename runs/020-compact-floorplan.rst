@@ -204,3 +204,19 @@ In release 1.2.1 the change's wires crossing the 1.1 GHz grade's root on the
 neighbouring layers took clknet_0_clk from 10.7 to 15.6 fF and the clock 7.8 ps
 later (run 019), about 1.6 ps for each fF. The derivative's root holds
 7.38 fF of wire, less than the block's, over a shorter die.
+
+Checks seen to fail
+-------------------
+
+Each check added for the derivative was run once on a bad input:
+
+- check-floorplan's die-area line, on a DEF whose die was widened by 10 um:
+  ``FAIL die area 50763.3 um2, at most 49500.0``.
+- ``make check-power-sources``, with one VDD feed point of the committed table
+  moved by 1 um: the table does not match the straps, exit 1.
+- The spare table's buffer clusters, with the plan set to 7 clusters:
+  ``8 clusters carry the extra buffers, planned 7``; with three more BUFx4 in
+  place of two: ``0 clusters carry the extra buffers, planned 8`` and 17
+  differences.
+- flow/compare_dry_runs.sh reports ``DIFFER`` for ``make -n signoff``
+  against df625f2, where the old recipe still ran the script.
