@@ -69,7 +69,8 @@ Releases
 --------
 
 Each release is a commit that ``make signoff`` and ``make handoff`` (with
-``GRADE=1100`` for the faster grade) rebuild from a clean checkout. Release
+``GRADE=1100`` for the faster grade, ``DERIVATIVE=compact`` for the compact
+derivative) rebuild from a clean checkout. Release
 1.2.1, a change in metal only, is rebuilt by ``make signoff PARTS=changes``
 and ``make CHANGE=mask handoff``: the base from the same tree, checked against
 release 1.2's committed digest, then the change on it.
@@ -102,6 +103,13 @@ release 1.2's committed digest, then the change on it.
        release 1.2; new M1 to M7 wires and vias, new views, GDS and hand-off
        files (``ldc-mask.*``, ``ldc-1100-mask.*``) and a new model. With
        ``RHO_MAX`` at its reset value the block behaves as release 1.2.
+   * - 1.3
+     - 339c4c3
+     - a new design beside the released ones: ``ldc-compact``, the block's
+       RTL and release 1.2's function (no lens-circle mask) on a
+       253.69 x 192.51 um outline with its own pin offsets, layout, views,
+       GDS and hand-off files (``ldc-compact.*``). ``ldc`` and ``ldc-1100``
+       are unchanged.
 
 A chip that takes release 1.2 must take its views and GDS together; the views
 of release 1.1 do not hold the spare flops' clock loads.
@@ -170,7 +178,7 @@ the smaller outline:
 
 The M8 straps run from edge to edge as in the block, so abutted copies join
 their rails. The clock arrives earlier than in ``ldc``, by the derivative's
-views (development build, runs/020):
+views of release 1.3 (commit 339c4c3, runs/021), which equal those of the development build (runs/020):
 
 .. list-table:: Compact derivative, register arrival after the pin
    :header-rows: 1
@@ -200,7 +208,7 @@ The derivative's layout asks for more minimum delay on both sides of the
 timing bus than the sign-off budgets, so that its shorter pass-through keeps
 hold between copies: flat timing of its array gives +91.8 ps of bus hold with
 the receiving copy's ``clk`` 100 ps late, and +268.8 ps of bus setup with it
-100 ps early (development build, runs/020).
+100 ps early (release 1.3, runs/021).
 
 Clock insertion after a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -275,3 +275,12 @@ Runs
      - 0 (router)
      - 0 (router)
      - 48,838 die; 12,173 cells and 22,344 SRAM
+   * - 021-release-1.3 (compact derivative)
+     - 339c4c3, clean checkout, ``make DERIVATIVE=compact signoff`` and ``make DERIVATIVE=compact handoff``
+     - final, GDS, views, array; ldc-compact SIGNOFF PASS, ldc_array-compact SIGNOFF OPEN (three tool rows)
+     - +42.9 (SS, sign-off); +368.8 between copies (flat)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0 (router)
+     - 0 (router and drc)
+     - 48,838 die; 12,173 cells and 22,344 SRAM

@@ -1,0 +1,147 @@
+Release 1.3: the compact derivative, and the block's default sign-off
+=====================================================================
+
+Release 1.3 is commit 339c4c3. The compact derivative was built and judged
+from a clean checkout of it (/work/rel13-compact, build folder under
+/var/cache), with 8 layout threads, ``SIGNOFF_JOBS=6`` and 4 threads for the
+own checks; its hand-off was written from the same checkout with the run's
+new rows of runs/signoff.csv set aside::
+
+    make DERIVATIVE=compact signoff SIGNOFF_JOBS=6 && make DERIVATIVE=compact handoff
+
+The run started at 10:35:51. Its layout (synthesis to GDS, views, array)
+took 362 s, and its base layers and spare table equal the ones committed
+from the development build (check-base-digest and check-spares pass).
+
+Derivative
+----------
+
+::
+
+    layout                       PASS                                   362 s
+    ldc-compact check-floorplan  PASS                                    12 s
+    ldc-compact check-spares     PASS                                     6 s
+    ldc-compact check-base-digest PASS                                   11 s
+    ldc-compact check-clock      PASS                                    13 s
+    ldc-compact check-slvt       PASS                                     7 s
+    ldc-compact check-scan       PASS                                    15 s
+    ldc-compact compare-views    PASS                                   141 s
+    ldc-compact array-flat       PASS                                   205 s
+    ldc-compact check-array-rtl  PASS                                     5 s
+    ldc-compact reset-xcheck     PASS                                    21 s
+    ldc-compact check-power-sources PASS                                  6 s
+    ldc-compact                  SIGNOFF PASS ldc-compact: 29 passed; not applicable: frozen, antenna, levels, faults, record   3634 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ldc-compact``
+     - Source
+   * - Die
+     - 253.69 x 192.51 um, 48,838 um2 (goal at most 49,500)
+     - sign-off ``goals``
+   * - Utilization at the first placement
+     - 70.5%
+     - ``make check-floorplan``
+   * - Setup at SS, hold at FF
+     - +42.9 ps, +7.5 ps (both modes)
+     - sign-off ``slack``
+   * - Clock at SS
+     - 221.9 ps mean latency, 25.4 ps skew at the registers; port skew
+       11.6 ps, clock slew 37.3 ps; with the SRAM clock pins 237.9 ps mean,
+       260.0 ps at most, 34.4 ps skew
+     - sign-off ``clocks``, ``make check-clock``
+   * - Clock root nets
+     - ``clknet_0_clk`` 7.38 fF of wire (9.17 to 9.72 fF with pins),
+       ``clknet_0_pclk`` 7.65 fF
+     - ``make check-clock``
+   * - SLVT share
+     - 3.1% (2,301 of 74,547 cells)
+     - ``make check-slvt``
+   * - Static drop
+     - VDD 2.10%, VSS 1.62% (limit 2.5%)
+     - sign-off ``ir``
+   * - Power
+     - 37.51 mW (24.0 mW in the SRAMs), worst-case workload at TT
+     - sign-off ``power``
+   * - Router and DRC markers
+     - 0 and 0 (258 rules)
+     - sign-off ``routing``, ``drc``
+   * - Views against the block's timing
+     - 1.42 ps at SS, 1.44 ps at TT, 1.26 ps at FF, all at ``tbus_in[14]``
+     - ``make compare-views``
+   * - Flat array
+     - inside each copy +38.0 ps setup, +6.6 ps hold; array ports +80.0 ps
+       setup, +17.4 ps hold; both modes
+     - ``make array-flat``
+   * - Timing bus between copies
+     - setup +368.8 ps, hold +191.8 ps; receiving ``clk`` 100 ps early
+       +268.8 ps setup, 100 ps late +91.8 ps hold (views: +268.2, +91.6)
+     - ``make array-flat``
+   * - Scan
+     - all 16 chains shift (1,098 flops on the longest ``clk`` chain, 432 on
+       each ``pclk`` chain)
+     - ``make check-scan``
+   * - Function
+     - bench 16 of 16, coverage 99.37% of lines and 98.78% of branches,
+       mutants 29 of 30 and 17 of 20 (the survivors of runs/011), worst-row
+       rate 0.9968, shared-word rate 1.0
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``goals``
+
+Array
+-----
+
+``ldc_array-compact`` gives ``SIGNOFF OPEN`` (25 passed; open: rtl, slack,
+electrical; 4,493 s), open only on its own three rows of signoff/pending,
+each a limit of the sign-off command tried again at this array:
+
+- slack: input hold at the array's ports misses by up to 139.2 ps
+  (``scan_in_0[12]`` at SS; 102.2 ps at FF) and the timing bus's output setup
+  by up to 124.7 ps (``u_ldc3/tbus_out[27]`` at SS), because the budgets
+  count from the ideal edge while each copy's registers see ``clk`` 125 to
+  240 ps after its pin. ``make array-flat`` stands in and passes: +80.0 ps
+  setup and +17.4 ps hold at the array's ports.
+- electrical (port buffers): 820 ports meet the copies' pins, whose buffers
+  lie inside the Liberty views. The block's run passes port_buffers.
+- rtl: the command's first reader stops at ``unknown module
+  'ICGx1_ASAP7_75t_L'`` (reproduced by running its own read script alone),
+  the second at ``rtl/ldc_mult.sv:28``. ``make check-array-rtl`` stands in and
+  passes (1,036 pin bits of four copies).
+
+Every other check passes: levels reads build/signoff/ldc-compact/report.json
+(PASS), the array's power is 150.03 mW on its workload and its static drop
+0.001%, drc ran 258 rules with no marker, and bench, gatesim, coverage and
+mutants pass (the array's survivors are those of runs/011).
+
+Hand-off
+--------
+
+``make DERIVATIVE=compact handoff`` wrote 15 files in 19 s to
+build/handoff-compact, each named ``ldc-compact.*`` (libraries
+``ldc_compact_ss``, ``ldc_compact_tt``, ``ldc_compact_ff``), with the model
+of release 1.2::
+
+    # Paragonite-LDC hand-off: compact derivative at 1000 MHz (ldc-compact), clk period 1000 ps
+    # commit 339c4c31ef8f0c8401e5511d232e098074409547 (clean)
+    # views written from build/ldc-compact/final/ldc.odb, whose layout was merged into ldc-compact.gds sha256 0953a1bcae9fe673bcceac4bd2b33c2ce5f834f9eff9c39d22f3d4fc8579a9d6
+
+The whole run took 8,508 s and ended at 12:57:39. Its session, sampled
+every 10 s, peaked at 17.8 GB (during the own checks beside the block's
+sign-off).
+
+Released designs
+----------------
+
+The released designs build what they built at release 1.2.1:
+
+- flow/compare_dry_runs.sh df625f2 HEAD: ``make -n`` of ``final views array
+  handoff`` at both grades and with ``CHANGE=mask``, of ``ci-released`` and
+  of ``GRADE=1100 ci-grade`` print the same. ``make -n signoff`` (default,
+  ``GRADE=1100``, ``PARTS=changes``) prints the same command line, and no
+  longer runs the script (review item C6), where df625f2's recipe ran it.
+- A clean checkout of 339c4c3 rebuilt both grades' bases with 8 threads
+  (378 s and 443 s): their base layers match eco/base/ldc.digest and
+  eco/base/ldc-1100.digest, their spare tables spares/, and their floorplan
+  checks pass.
+
