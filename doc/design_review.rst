@@ -354,8 +354,8 @@ the spares went in. Each item below names its fix and what covers it.
 
 The plan of release 1.3 (a compact derivative of the block, at least 21%
 smaller, with every target held) was read for faults before its floorplan was
-laid out. Each item below names its fix and what covers it; C6 was found while
-the release ran.
+laid out. Each item below names its fix and what covers it; C6 and C7 were
+found while the release ran.
 
 .. list-table::
    :header-rows: 1
@@ -429,5 +429,21 @@ the release ran.
      - The recipe takes make through a variable of its own, so that
        ``make -n signoff`` only prints the script's command line.
      - ``make -n signoff`` and ``make -n DERIVATIVE=compact signoff``
-       (commit fc00ca8); the block's default run stays to be run again
-       (runs/021)
+       (commit fc00ca8), and the block's default run of fb74ac2, which
+       no dry run disturbed (runs/021)
+   * - C7
+     - The lens-circle mask's bench patch counted the SRAM reads inside
+       tb/models/fakeram7_256x256.sv, which sign-off also reads as the
+       macro's function in the patched copy, so the change's equivalence
+       and RTL checks would judge its layout against a model that no
+       release had.
+     - fixed
+     - The patch leaves that model as released and adds a bench-only copy
+       with the read count (tb/models/fakeram7_256x256_reads.sv of the
+       patched copy), named in the patched bench's file list; a ``bind``
+       from the bench was refused by sign-off's design check.
+     - ``make eco-bench`` at fb74ac2 and a scheduler mutant that fails the
+       fetch check; ``ldc-mask`` ``SIGNOFF PASS`` in the default run of
+       fb74ac2 (runs/021). The failed RTL check in the default run of
+       339c4c3 was not caused by it: that check passed alone on a layout
+       rebuilt with the 339c4c3 patch (runs/021)

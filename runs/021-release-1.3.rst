@@ -145,3 +145,121 @@ The released designs build what they built at release 1.2.1:
   eco/base/ldc-1100.digest, their spare tables spares/, and their floorplan
   checks pass.
 
+
+The lens-circle mask's bench (commit fb74ac2)
+---------------------------------------------
+
+At 339c4c3 the mask's bench patch (eco/mask/40-testbench.patch) counted the
+SRAM reads inside tb/models/fakeram7_256x256.sv, the model that sign-off also
+reads as the macro's function in the patched copy (signoff/ldc_common.toml,
+``[[macro]]``). Commit fb74ac2 leaves that model as released: the patch adds
+tb/models/fakeram7_256x256_reads.sv, the same model with the read count, and
+points the patched design.json's bench at it, so that only the bench runs
+the count. A ``bind`` of a counter from the bench was tried first and
+refused by sign-off's design check ("the bench reaches inside the design",
+tb/ldc_tb.sv:22). The two model files must keep the same function; nothing
+checks that they do.
+
+``make eco-bench`` at fb74ac2 (6 threads, build/signoff/eco_mask_bench):
+design 14 of 14, bench 16 of 16, coverage 99.4% of lines and 98.8% of
+branches, mutants 29 of 30 and 17 of 20 (the survivors of runs/011), and the
+model's tests and case check pass: the same figures as at 339c4c3. The fetch
+check still fails on a bad input: a scheduler mutant that also requests the
+top row of a black pixel whose row is present
+(``in_need[2*color] = !in_black[color] || row_present[2*color]`` in
+rtl/ldc_sched.sv of the patched copy) fails ``backtoback`` with "SRAM reads
+(1) while it and the next 23 pixels to leave are masked", and stalls in
+``clamp`` (no transfer for 20,000 cycles); the bench's other runs pass.
+
+The derivative at fb74ac2
+-------------------------
+
+fb74ac2 differs from 339c4c3 in the mask's bench patch and in documents and
+records, none of which the derivative's build reads. A clean checkout of
+fb74ac2 rebuilt it with 8 threads (``make DERIVATIVE=compact final``,
+205 s) and wrote its hand-off (``make DERIVATIVE=compact handoff``, 242 s
+in all): its LEF and its Liberty views at SS, TT and FF equal the committed
+views/ldc-compact* byte for byte (the views that run 021 compared and
+assembled the array from), its base layers match
+eco/base/ldc-compact.digest and its spare table spares/ldc-compact.csv, and
+the manifest names commit fb74ac2 and a clean checkout. The GDS checksum
+differs from run 021's (d9ae22c1... against 0953a1bc...) because the file
+carries the time it was written (its library header), so it names a file,
+not a layout.
+
+The block's default sign-off
+----------------------------
+
+Commit 339c4c3. A first whole ``make signoff`` (base and change of the
+1.0 GHz grade, ``SIGNOFF_JOBS=4``), started from a clean checkout of an
+earlier commit, was killed for memory when a dry run started a second
+whole run beside it (review item C6); its processes had reached 34.8 GB.
+A second, from a clean checkout of 339c4c3 with ``SIGNOFF_JOBS=3``, gave
+``ldc`` ``SIGNOFF PASS`` (29 checks, 8,162 s) and every own check of base
+and change passing, but ``ldc-mask`` ``SIGNOFF FAIL`` on ``rtl`` alone:
+"12 of 16112 registers' next states differ from the RTL"
+(``u_coord.xs10`` bits 21, 43 and 65, ``u_regs.error_q[0]``,
+``u_regs.rdata_q[0]`` and 7 more), with 30 registers of the change's RTL
+(``rho_masked_delay``, ``rho_max_staged`` and more) and 73 spare flops of
+the layout left without a partner. Its session peaked at 37.9 GB. It was
+cut off with the machine while the arrays were being judged, and its logs
+were lost with it. It is a failed run.
+
+The failure was looked into on a layout rebuilt from a clean checkout of
+374611c (the tree of 339c4c3 with records added; 8 threads, base and
+change in about 5 minutes): ``signoff run signoff/ldc-mask.toml --only
+rtl`` in the patched copy passed with 339c4c3's bench patch at ``-j 4``
+(468 s) and at ``-j 3`` (483 s), and with fb74ac2's at ``-j 4`` (468 s):
+16,185 registers paired, 16,083 proved and 102 resting on 64 random runs
+of 20,000 cycles without a difference. The failed run paired 16,112, 73
+fewer: none of the spare flops that the change takes was paired with its
+register of the RTL, as if it had read a netlist without the change. What
+made it do so is not known; the same check passed in the default run of
+fb74ac2 below, a whole run of the same shape.
+
+Commit fb74ac2, run from a clean checkout under /var/cache (8 layout
+threads, ``SIGNOFF_JOBS=3``, 4 threads for the own checks; its session's
+memory sampled every 20 s)::
+
+    make signoff SIGNOFF_JOBS=3
+
+The run started at 13:49:21. The checkout had no locked limits beside it,
+so ``lock`` is not applicable in its runs; ``signoff run --only lock`` of
+signoff/ldc.toml and signoff/ldc-compact.toml in the project's workspace
+passes (3 of 3).
+
+::
+
+    layout                       PASS                                   264 s
+    layout ldc-mask              PASS                                   153 s
+    ldc check-floorplan          PASS                                     6 s
+    ldc check-spares             PASS                                     2 s
+    ldc check-base-digest        PASS                                     5 s
+    ldc check-clock              PASS                                     5 s
+    ldc check-slvt               PASS                                     2 s
+    ldc check-scan               PASS                                    13 s
+    ldc compare-views            PASS                                    69 s
+    ldc array-flat               PASS                                   124 s
+    ldc check-array-rtl          PASS                                     2 s
+    ldc reset-xcheck             PASS                                    12 s
+    ldc-mask check-clock         PASS                                     7 s
+    ldc-mask check-slvt          PASS                                     1 s
+    ldc-mask check-scan          PASS                                     7 s
+    ldc-mask check-spares        PASS                                     1 s
+    ldc-mask check-base-digest   PASS                                     4 s
+    ldc-mask compare-views       PASS                                    75 s
+    ldc-mask array-flat          PASS                                   126 s
+    ldc-mask check-array-rtl     PASS                                     1 s
+    ldc-mask reset-xcheck        PASS                                    13 s
+    ldc-mask                     SIGNOFF PASS ldc-mask: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record   4433 s
+    ldc                          SIGNOFF PASS ldc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record   4565 s
+
+- The rebuilt base matches eco/base/ldc.digest (check-base-digest of base
+  and change) and its spare table spares/ldc.csv.
+- ``ldc``: setup +29.6 ps at SS, hold +10.7 ps at FF, clock latency 241.1 ps
+  and skew 25.9 ps, 37.49 mW, worst static drop 1.28%, 0 DRC markers.
+- ``ldc-mask``: setup +29.9 ps, hold +10.7 ps, 0 cells added, removed,
+  resized or moved, 310 nets rerouted, 37.46 mW, worst static drop 1.28%.
+- Both runs' ``--record`` wrote the figures already in runs/signoff.csv
+  from releases 1.2 and 1.2.1: the checkout's runs/signoff.csv was
+  unchanged after them.
