@@ -386,8 +386,10 @@ found while the release ran.
      - The derivative's release run and the block's default run are run one
        after the other, or side by side only with fewer jobs, and their
        peak memory is recorded.
-     - the release run's record (runs/021). The block's default run alone
-       peaked at 34.8 GB (two whole sign-offs side by side at four jobs each)
+     - the release run's record (runs/021). The block's default run at four
+       jobs reached 34.8 GB before it was killed (C6); run alone at three
+       jobs for each sign-off, it peaked at 35.3 GB of the machine's 47 GB
+       (commit fb74ac2)
    * - C3
      - A new make variable passed through the sign-off script would judge
        signoff/ldc.toml on files that a derivative checkout never builds,

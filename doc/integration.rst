@@ -104,7 +104,7 @@ release 1.2's committed digest, then the change on it.
        files (``ldc-mask.*``, ``ldc-1100-mask.*``) and a new model. With
        ``RHO_MAX`` at its reset value the block behaves as release 1.2.
    * - 1.3
-     - 339c4c3
+     - fb74ac2
      - a new design beside the released ones: ``ldc-compact``, the block's
        RTL and release 1.2's function (no lens-circle mask) on a
        253.69 x 192.51 um outline with its own pin offsets, layout, views,
@@ -178,7 +178,8 @@ the smaller outline:
 
 The M8 straps run from edge to edge as in the block, so abutted copies join
 their rails. The clock arrives earlier than in ``ldc``, by the derivative's
-views of release 1.3 (commit 339c4c3, runs/021), which equal those of the development build (runs/020):
+views of release 1.3 (judged at commit 339c4c3 and rebuilt equal at fb74ac2, runs/021), which equal those of the
+development build (runs/020):
 
 .. list-table:: Compact derivative, register arrival after the pin
    :header-rows: 1

@@ -1,11 +1,15 @@
 Release 1.3: the compact derivative, and the block's default sign-off
 =====================================================================
 
-Release 1.3 is commit 339c4c3. The compact derivative was built and judged
-from a clean checkout of it (/work/rel13-compact, build folder under
-/var/cache), with 8 layout threads, ``SIGNOFF_JOBS=6`` and 4 threads for the
-own checks; its hand-off was written from the same checkout with the run's
-new rows of runs/signoff.csv set aside::
+Release 1.3 is commit fb74ac2, which differs from commit 339c4c3 only in
+the lens-circle mask's bench patch and in documents and records. The compact derivative
+was built and judged from a clean checkout of 339c4c3 (/work/rel13-compact,
+build folder under /var/cache), with 8 layout threads, ``SIGNOFF_JOBS=6``
+and 4 threads for the own checks; its hand-off was written from the same
+checkout with the run's new rows of runs/signoff.csv set aside, and a clean
+checkout of fb74ac2 rebuilt it to the same views, base layers and spare
+table (below). The block's default sign-off ran from another clean checkout
+of fb74ac2 (its section at the end). The derivative's run::
 
     make DERIVATIVE=compact signoff SIGNOFF_JOBS=6 && make DERIVATIVE=compact handoff
 
@@ -260,6 +264,39 @@ passes (3 of 3).
   and skew 25.9 ps, 37.49 mW, worst static drop 1.28%, 0 DRC markers.
 - ``ldc-mask``: setup +29.9 ps, hold +10.7 ps, 0 cells added, removed,
   resized or moved, 310 nets rerouted, 37.46 mW, worst static drop 1.28%.
-- Both runs' ``--record`` wrote the figures already in runs/signoff.csv
-  from releases 1.2 and 1.2.1: the checkout's runs/signoff.csv was
+- ``ldc_array`` (6,174 s) and ``ldc_array-mask`` (6,222 s): ``SIGNOFF
+  OPEN``, 24 checks passed (levels, bench, gatesim, mutants, power
+  149.96 mW and 149.84 mW, drc with no marker among them), open only on
+  their three tool rows, tried again with the causes their rows give: bus
+  output setup misses by 147.8 ps and 147.9 ps (``u_ldc3/tbus_out[10]`` at
+  SS) and input hold by 173.9 ps and 174.3 ps at SS (``scan_in_0[13]``,
+  ``scan_in_0[11]``; 128.6 ps and 128.3 ps at FF) against budgets from the
+  ideal edge; 820 ports meet the copies' pins; the RTL check's first reader
+  fails to elaborate the black-boxed block and its second stops at
+  ``rtl/ldc_mult.sv:28``. ``make array-flat`` of base and change, which
+  stands in, passes in the same run.
+- The four sign-off runs' ``--record`` wrote the figures already in
+  runs/signoff.csv from releases 1.2 and 1.2.1: the checkout's tree was
   unchanged after them.
+
+The whole run took 11,156 s and ended at 16:55:17 with every step passed
+or open on a row of signoff/pending. Its session, sampled every 20 s,
+peaked at 35.3 GB (two block sign-offs side by side, with their own checks,
+at 14:31); the machine has 47 GB.
+
+The 1.1 GHz arrays' tool rows, tried again
+------------------------------------------
+
+A clean checkout of d9e2ddc (the tree of fb74ac2 with records) built the
+1.1 GHz grade's base and change with their views and arrays (8 threads),
+and ``signoff run signoff/ldc_array.toml -D grade=-1100`` (and
+``-D grade=-1100-mask`` from the grade's patched copy) ``--only
+slack,electrical,rtl`` tried the rows of ``ldc_array-1100`` and
+``ldc_array-1100-mask`` again. Each stays open for the reason its row
+gives: the bus output setup misses by 196.1 ps and 201.7 ps
+(``tbus_out[7]`` at SS) and the input hold by 159.0 ps and 164.8 ps
+(``scan_in_0[0]`` at SS; 121.5 ps and 126.1 ps at FF) against budgets from
+the ideal edge, 820 ports meet the copies' pins with their buffers inside
+the Liberty views, and the RTL check's first reader fails to elaborate the
+black-boxed block ("Design elaboration failed") and its second stops at
+``rtl/ldc_mult.sv:28``. The figures are those of release 1.2.1 (runs/019).

@@ -284,3 +284,21 @@ Runs
      - 0 (router)
      - 0 (router and drc)
      - 48,838 die; 12,173 cells and 22,344 SRAM
+   * - 021-release-1.3 (default sign-off, failed)
+     - 339c4c3, clean checkout, ``make signoff SIGNOFF_JOBS=3``
+     - final, views, arrays; ldc SIGNOFF PASS, ldc-mask SIGNOFF FAIL on rtl alone; cut off with the machine while the arrays were judged
+     - not kept (logs lost with the machine)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 62,855 die
+   * - 021-release-1.3 (default sign-off)
+     - fb74ac2, clean checkout, ``make signoff SIGNOFF_JOBS=3``
+     - final, GDS, views, arrays; ldc and ldc-mask SIGNOFF PASS, ldc_array and ldc_array-mask SIGNOFF OPEN (three tool rows); 11,156 s, 35.3 GB
+     - +29.6 (ldc), +29.9 (ldc-mask) (SS, sign-off)
+     - 0
+     - +10.7 (FF, sign-off, both)
+     - 0 (router)
+     - 0 (router and drc)
+     - 62,855 die
