@@ -6,6 +6,8 @@ ECO ?= $(or $(CHANGE),mask)
 ECO_SRC := build/eco/$(ECO)$(GRADE_SUFFIX)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_OUT := $(abspath build/signoff/eco_$(ECO)_bench)
+# The change's own checks of its patched copy, each given the copy's folder
+ECO_CHECKS := $(sort $(wildcard eco/$(ECO)/check_*.py))
 
 .PHONY: eco-copy eco-bench
 
@@ -32,6 +34,7 @@ eco-bench: eco-copy
 	    sys.exit(report['verdict'] not in ('PASS', 'PARTIAL') or bool(failed))"
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check
+	for check in $(ECO_CHECKS); do python3 $$check $(ECO_SRC) || exit 1; done
 	@echo "eco-bench: $(ECO) passed"
 
 # Synthesis of the patched RTL, run in the copy into this tree's build folder under the change's name
