@@ -444,8 +444,10 @@ found while the release ran.
        with the read count (tb/models/fakeram7_256x256_reads.sv of the
        patched copy), named in the patched bench's file list; a ``bind``
        from the bench was refused by sign-off's design check.
-     - ``make eco-bench`` at fb74ac2 and a scheduler mutant that fails the
-       fetch check; ``ldc-mask`` ``SIGNOFF PASS`` in the default run of
+     - ``make eco-bench`` at fb74ac2, the check that the bench's copy is
+       the released model with the count alone
+       (eco/mask/check_bench_model.py), and a scheduler mutant that fails
+       the fetch check; ``ldc-mask`` ``SIGNOFF PASS`` in the default run of
        fb74ac2 (runs/021). The failed RTL check in the default run of
        339c4c3 was not caused by it: that check passed alone on a layout
        rebuilt with the 339c4c3 patch (runs/021)

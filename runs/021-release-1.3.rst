@@ -161,8 +161,13 @@ tb/models/fakeram7_256x256_reads.sv, the same model with the read count, and
 points the patched design.json's bench at it, so that only the bench runs
 the count. A ``bind`` of a counter from the bench was tried first and
 refused by sign-off's design check ("the bench reaches inside the design",
-tb/ldc_tb.sv:22). The two model files must keep the same function; nothing
-checks that they do.
+tb/ldc_tb.sv:22). The two model files must keep the same function: since
+commit 25de222, ``make eco-bench`` runs eco/mask/check_bench_model.py on the
+patched copy, which passes when every line of code of the released model
+stands in the bench's copy in order and each added line is one of the
+count's own (22 lines and 6). It was seen to fail on a copy that drives 0
+after an idle cycle, on one that adds a write to word 0, and on a missing
+file; ``make eco-bench`` with it passes with the figures below.
 
 ``make eco-bench`` at fb74ac2 (6 threads, build/signoff/eco_mask_bench):
 design 14 of 14, bench 16 of 16, coverage 99.4% of lines and 98.8% of
