@@ -305,3 +305,11 @@ the ideal edge, 820 ports meet the copies' pins with their buffers inside
 the Liberty views, and the RTL check's first reader fails to elaborate the
 black-boxed block ("Design elaboration failed") and its second stops at
 ``rtl/ldc_mult.sv:28``. The figures are those of release 1.2.1 (runs/019).
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone with an empty environment passed on d9e2ddc in
+784 s (while the default run judged its arrays), on 16c0534 in 637 s and on
+efc133d in 578 s (the two side by side). The commits after efc133d change
+only this record and the README.
