@@ -95,3 +95,7 @@ min = 0.99
 [[goal]]
 figure = "die_area_um2"
 max = 49500
+
+# Power and static drop are judged at the slow corner, where every target holds
+[power]
+corner = "SS"

@@ -96,3 +96,7 @@ min = 0.99
 figure = "die_area_um2"
 min = 62850
 max = 62860
+
+# Power and static drop are judged at the slow corner, where every target holds
+[power]
+corner = "SS"

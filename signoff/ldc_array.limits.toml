@@ -80,3 +80,7 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Power and static drop are judged at the slow corner, where every target holds
+[power]
+corner = "SS"
