@@ -140,9 +140,11 @@ The source stream is an AXI4-Stream slave. A transfer happens on a rising
 is ``SRC_H`` rows of ``SRC_W`` pixels, the first pixel with ``s_axis_tuser``
 and the last pixel of each row with ``s_axis_tlast``. The block takes one
 pixel per cycle while the line buffer has room, and drops ``s_axis_tready``
-when the writer must wait for the reader (the slot it needs still holds a row
-that the output will read), while it completes a short row, or when a third
-frame would start before the first has left the coordinate generator.
+when the writer must wait for the reader (by the rule in the specification,
+Rows and frames, which after a frame start in mid-frame also waits for the
+cut frame's output to pass its rows that were never written), for two cycles
+after each frame start, while it completes a short row, or when a third frame
+would start before the first has left the coordinate generator.
 
 
 Output stream
@@ -153,8 +155,8 @@ The output stream is an AXI4-Stream master. A frame is ``OUT_H`` rows of
 ``m_axis_tlast`` on the last pixel of each row. ``m_axis_tvalid`` is never
 dropped without a transfer, and the data are held while ``m_axis_tready`` is
 0. With ``m_axis_tready`` held at 1 and the colors sharing words, the block
-delivers one pixel per cycle within a row. Between rows it spends a few cycles
-on the next row's probes.
+delivers at least 0.99 pixel per cycle within a row. Between rows it spends a
+few cycles on the next row's probes.
 
 
 Register port
@@ -201,7 +203,9 @@ Requests that meet
        third ``clk`` edge after the reset is asserted, and no transfer
        completes after that until the reset is released. Pixels in the block
        are lost, including one taken on the edge where the outputs fall. The configuration slots return to
-       ``ENABLE`` = 0, so the next output needs a commit. The register port
+       ``ENABLE`` = 0, so the next output needs a commit. Until a commit is
+       taken, every frame is dropped and every pixel sets ``ERROR.OUTSIDE``,
+       since the cleared slots have no rows. The register port
        keeps working, and a commit written during the reset is taken by the
        first frame start after it.
    * - ``presetn`` during traffic

@@ -83,8 +83,9 @@ All arithmetic below is exact integer arithmetic. ``>>>`` is an arithmetic
 
    * - Quantity
      - Format
-   * - panel coordinates ``px``, ``py``, lens centre ``CX``, ``CY``, window
-       offset ``WX``, ``WY``
+   * - panel coordinates ``px``, ``py``
+     - unsigned 12-bit integers
+   * - lens centre ``CX``, ``CY``, window offset ``WX``, ``WY``
      - unsigned 11-bit integers
    * - offsets ``dx``, ``dy``
      - signed 12-bit integers
@@ -292,7 +293,8 @@ Malformed source streams
      - the rest of the row is written as black
      - ``ERROR.SHORT_ROW``
    * - a row longer than ``SRC_W``
-     - pixels beyond the width are dropped until ``s_axis_tlast``
+     - pixels beyond the width are dropped until ``s_axis_tlast``, and a
+       frame start also ends a long row
      - ``ERROR.LONG_ROW``
    * - rows beyond ``SRC_H``, or pixels before the first frame start
      - dropped until the next frame start
@@ -313,10 +315,12 @@ Register file
 
 The APB4 port on ``pclk`` has zero wait states. ``apb_pready`` and
 ``apb_prdata`` are registered. Addresses are byte addresses and every
-register is one 32-bit word. ``apb_pstrb`` selects the bytes of a write.
-A write to an unmapped address or to a read-only register, or a write to a
-staging register while a commit is pending, is refused with ``apb_pslverr``
-and changes nothing. Reads of write-only bits return 0.
+register is one 32-bit word. An address whose bits 1:0 are not 0 is
+unmapped. ``apb_pstrb`` selects the bytes of a write. A write to an unmapped
+address or to a read-only register, or a write to a staging register while a
+commit is pending, is refused with ``apb_pslverr`` and changes nothing. A read
+of an unmapped address returns 0 without ``apb_pslverr``. Reads of write-only
+bits return 0.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +338,8 @@ and changes nothing. Reads of write-only bits return 0.
    * - 0x004
      - ``STATUS``
      - read
-     - [0] ``COMMIT_PENDING``, [1] ``CLK_READY`` (``clk`` out of reset)
+     - [0] ``COMMIT_PENDING``, [1] ``CLK_READY`` (``clk`` out of reset,
+       undefined while ``clk`` is stopped)
      - 0
    * - 0x008
      - ``COMMIT``
@@ -408,15 +413,16 @@ and changes nothing. Reads of write-only bits return 0.
      - [15:0] output frames completed (last pixel transferred)
      - 0
 
-Staged registers are read back as written. A commit is requested by writing 1
-to ``COMMIT``. The request crosses to ``clk`` and is taken at the first source
-frame start after it has crossed, at most four ``clk`` cycles after the write
-completes. ``COMMIT_PENDING`` is 1 from the write until the acknowledge has
-crossed back. A commit whose ``CTRL.CLEAR_ERRORS`` is 1 clears ``ERROR`` when
-it is taken. ``ERROR``, ``FRAME_COUNT`` and ``CLK_READY`` are copies that the
-register file refreshes continuously through the same request and acknowledge
-scheme, so a read can lag the ``clk`` side by up to about 16 ``pclk``
-cycles.
+Staged registers read back their fields as written and other bits as 0. A
+commit is requested by writing 1 to ``COMMIT``. The request is made at the end
+of the write's setup phase and reaches ``clk`` two or three ``clk`` edges
+later. It is taken at the first source frame start after it has crossed, at
+most four ``clk`` cycles after the write completes. ``COMMIT_PENDING`` is 1
+from the write until the acknowledge has crossed back. A commit whose
+``CTRL.CLEAR_ERRORS`` is 1 clears ``ERROR`` when it is taken. ``ERROR``,
+``FRAME_COUNT`` and ``CLK_READY`` are copies that the register file refreshes
+continuously through the same request and acknowledge scheme, so a read can
+lag the ``clk`` side by at most 16 ``pclk`` cycles.
 
 
 Programming rules
@@ -448,7 +454,8 @@ flip-flops (synchronously) and the gates of the handshake outputs. Every
 output therefore changes only just after a clock edge. The clock must run
 while its reset is asserted: a reset takes effect at the second or third
 rising edge after it is asserted, and is released likewise. Hold a reset for
-at least four cycles of its clock.
+at least four cycles of its clock. ``pclk`` may stop between APB accesses,
+and ``clk`` carries on with the configuration in use.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +468,10 @@ at least four cycles of its clock.
        slots (``ENABLE`` = 0), the pipeline, ``ERROR`` and ``FRAME_COUNT``
        are cleared at the next edge. The register file keeps its staging
        registers and accepts accesses, and a pending commit stays pending
-       until ``clk`` leaves reset and a frame start takes it.
+       until ``clk`` leaves reset and a frame start takes it. Frames that
+       arrive after the reset and before a commit is taken are dropped, and
+       every pixel sets ``ERROR.OUTSIDE``, since the cleared slots have no
+       rows.
    * - ``presetn`` alone
      - ``apb_pready`` falls just after the edge where the synchronized reset
        falls, and the commit request is withdrawn at the next edge. The
@@ -499,7 +509,9 @@ ready.
      - Workload
      - Target
    * - ``worst_row_pixels_per_cycle``
-     - worst-case map, vertical span of 12 source rows within a row
+     - worst-case map (960 x 20 output pixels at about unit scale, the
+       colors about three rows apart, every row spanning 11 or 12 source
+       rows)
      - at least 0.5
    * - ``shared_pixels_per_cycle``
      - the three colors share words

@@ -35,7 +35,7 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm
 scheme = "other"
 from = ["rst_n_*", "presetn_*"]
 modes = ["func"]
-reason = "each copy's reset pins, asserted asynchronously and released through the copy's own synchronizers"
+reason = "each copy's reset pins, sampled for assertion and release by the copy's own two-stage synchronizers, with the copy's clock running"
 
 [[crossing]]
 scheme = "other"

@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -181,9 +181,16 @@
+@@ -182,9 +182,16 @@
  Window, black and fetches
  -------------------------
  
@@ -20,7 +20,7 @@
  A black color fetches nothing.
  
  Otherwise the color reads the samples ``p00 = S(x0, y0)``,
-@@ -271,7 +278,8 @@
+@@ -272,7 +279,8 @@
  output frame ``N`` is still being produced. A third frame start waits (with
  ``s_axis_tready`` low) until output frame ``N`` has left the generator. Every
  slot of the coordinate pipeline carries its frame's configuration select, so
@@ -30,7 +30,7 @@
  
  The output frame is ``OUT_W`` x ``OUT_H`` pixels. ``m_axis_tuser`` marks its
  first pixel and ``m_axis_tlast`` the last pixel of each row. A frame whose
-@@ -407,6 +415,12 @@
+@@ -412,6 +420,12 @@
       - read
       - [15:0] output frames completed (last pixel transferred)
       - 0
@@ -41,25 +41,25 @@
 +       reserved (read as 0)
 +     - 0xFF
  
- Staged registers are read back as written. A commit is requested by writing 1
- to ``COMMIT``. The request crosses to ``clk`` and is taken at the first source
+ Staged registers read back their fields as written and other bits as 0. A
+ commit is requested by writing 1 to ``COMMIT``. The request is made at the end
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -152,9 +152,10 @@
+@@ -154,9 +154,10 @@
  ``OUT_W`` pixels in raster order, ``m_axis_tuser`` on its first pixel and
  ``m_axis_tlast`` on the last pixel of each row. ``m_axis_tvalid`` is never
  dropped without a transfer, and the data are held while ``m_axis_tready`` is
 -0. With ``m_axis_tready`` held at 1 and the colors sharing words, the block
--delivers one pixel per cycle within a row. Between rows it spends a few cycles
--on the next row's probes.
+-delivers at least 0.99 pixel per cycle within a row. Between rows it spends a
+-few cycles on the next row's probes.
 +0. A pixel outside the lens circle that ``RHO_MAX`` sets is sent as 0, in
 +its place in the raster. With ``m_axis_tready`` held at 1 and the colors
-+sharing words, the block delivers one pixel per cycle within a row. Between
-+rows it spends a few cycles on the next row's probes.
++sharing words, the block delivers at least 0.99 pixel per cycle within a row.
++Between rows it spends a few cycles on the next row's probes.
  
  
  Register port
-@@ -209,8 +210,9 @@
+@@ -213,8 +214,9 @@
         after the reset is asserted, and no APB transfer completes after
         that. The streams carry on with the configuration in use. A commit
         that ``clk`` has not yet taken is withdrawn, and the staging registers
