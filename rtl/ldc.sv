@@ -54,6 +54,8 @@ module ldc
   logic capture;
   logic capture_slot;
   logic [ERR_W-1:0] error_set;
+  logic capture_commit;
+  logic commit_open;
   logic frame_count_pulse;
 
   // writer to reader
@@ -156,6 +158,8 @@ module ldc
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),
+    .capture_commit (capture_commit),
+    .commit_open  (commit_open),
     .capture      (capture),
     .capture_slot (capture_slot),
     .cfg0         (cfg0),
@@ -180,7 +184,9 @@ module ldc
     .s_axis_tlast     (s_axis_tlast),
     .cfg0             (cfg0),
     .cfg1             (cfg1),
+    .commit_open      (commit_open),
     .capture          (capture),
+    .capture_commit   (capture_commit),
     .capture_slot     (capture_slot),
     .frame_valid      (frame_valid),
     .frame_base       (frame_base),

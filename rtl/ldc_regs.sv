@@ -18,7 +18,9 @@ module ldc_regs
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  output logic              commit_open,
   input  logic              capture,
+  input  logic              capture_commit,
   input  logic              capture_slot,
   output cfg_t              cfg0,
   output cfg_t              cfg1,
@@ -48,6 +50,7 @@ module ldc_regs
   // pclk side state
   logic [STAGED_WORDS-1:0][31:0] staged;
   logic commit_request;
+  logic commit_repeat;
   logic commit_queued;
   logic commit_ack_sync;
   logic commit_pending;
@@ -64,6 +67,8 @@ module ldc_regs
   // clk side state
   logic commit_request_sync;
   logic commit_ack;
+  logic commit_configured;
+  logic commit_dismiss;
   logic commit_take;
   logic status_request_sync;
   logic status_ack;
@@ -212,24 +217,31 @@ module ldc_regs
     end
   end
 
-  // Queue a commit written while the acknowledge of the previous one is still high, because raising
-  // the request then would let the old acknowledge clear it before clk has seen it.
+  // Queue a commit written while one is pending and raise it as a repeat once the handshake has
+  // ended, because clk may already have taken the request and then lost that configuration to rst_n.
+  // A repeat carries the same staged values, since staging writes are refused while it waits.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       commit_request <= 1'b0;
+      commit_repeat <= 1'b0;
       commit_queued <= 1'b0;
     end else if (commit_ack_sync) begin
       commit_request <= 1'b0;
       commit_queued <= commit_queued | commit_write;
-    end else begin
-      commit_request <= commit_request | commit_queued | commit_write;
+    end else if (commit_request) begin
+      commit_queued <= commit_queued | commit_write;
+    end else if (commit_queued || commit_write) begin
+      commit_request <= 1'b1;
+      commit_repeat <= commit_queued;
       commit_queued <= 1'b0;
     end
   end
 
+  // Keep the request synchronizer out of rst_n, so a request that pclk holds through a clk reset
+  // is seen by the first frame start after it.
   ldc_sync u_commit_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (commit_request),
     .q     (commit_request_sync)
   );
@@ -241,16 +253,29 @@ module ldc_regs
     .q     (commit_ack_sync)
   );
 
+  // Offer the request to frame starts as they are accepted. A repeat is answered at once while the
+  // slots still hold a commit taken since the last rst_n, because it would load the same values.
+  assign commit_open = commit_request_sync & ~commit_ack & (~commit_repeat | ~commit_configured);
+  assign commit_dismiss = commit_request_sync & ~commit_ack & commit_repeat & commit_configured;
+
   // take a commit at a frame start
-  assign commit_take = capture & commit_request_sync & ~commit_ack;
+  assign commit_take = capture & capture_commit & commit_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_ack <= 1'b0;
-    end else if (commit_take) begin
+    end else if (commit_take || commit_dismiss) begin
       commit_ack <= 1'b1;
     end else if (!commit_request_sync) begin
       commit_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_configured <= 1'b0;
+    end else if (commit_take) begin
+      commit_configured <= 1'b1;
     end
   end
 
@@ -310,10 +335,11 @@ module ldc_regs
     end
   end
 
-  // answer status requests on clk
+  // Carry the status handshake through a clk reset, so a copy that pclk is about to take is never
+  // reloaded. Keep the synchronizer out of rst_n for that.
   ldc_sync u_status_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (status_request),
     .q     (status_request_sync)
   );
@@ -325,18 +351,17 @@ module ldc_regs
     .q     (status_ack_sync)
   );
 
+  // Answer only out of reset, and hold an answer through the reset until pclk withdraws the request.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_request_sync) begin
       status_ack <= 1'b0;
-    end else if (status_request_sync && !status_ack) begin
+    end else if (rst_n && !status_ack) begin
       status_ack <= 1'b1;
-    end else if (!status_request_sync) begin
-      status_ack <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (status_request_sync && !status_ack) begin
+    if (rst_n && status_request_sync && !status_ack) begin
       error_hold <= error_q;
       frame_count_hold <= frame_count_q;
     end

@@ -19,7 +19,9 @@ module ldc_writer
   input  cfg_t                        cfg0,
   input  cfg_t                        cfg1,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                        commit_open,
   output logic                        capture,
+  output logic                        capture_commit,
   output logic                        capture_slot,
 
   output logic                        frame_valid,
@@ -56,10 +58,12 @@ module ldc_writer
   logic [PIXEL_W-1:0] head_pixel;
   logic head_user;
   logic head_last;
+  logic head_commit;
   logic skid_valid;
   logic [PIXEL_W-1:0] skid_pixel;
   logic skid_user;
   logic skid_last;
+  logic skid_commit;
 
   // Gate the ready with the synchronized reset, so no transfer completes once it has fallen.
   assign s_axis_tready = ready_q & rst_n;
@@ -95,6 +99,19 @@ module ldc_writer
       head_pixel <= s_axis_tdata[PIXEL_W-1:0];
       head_user <= s_axis_tuser;
       head_last <= s_axis_tlast;
+    end
+  end
+
+  // Mark a frame start that was accepted while a commit was offered, and drop the mark once the offer
+  // ends, so the frame takes only a commit that was pending when its first pixel was accepted.
+  always_ff @(posedge clk) begin
+    if (head_valid && !consume) begin
+      head_commit <= head_commit & commit_open;
+      skid_commit <= accept ? (s_axis_tuser & commit_open) : (skid_commit & commit_open);
+    end else if (skid_valid) begin
+      head_commit <= skid_commit & commit_open;
+    end else if (accept) begin
+      head_commit <= s_axis_tuser & commit_open;
     end
   end
 
@@ -190,6 +207,7 @@ module ldc_writer
 
   assign consume = write_pixel | drop_long | drop_outside;
   assign capture = start_frame;
+  assign capture_commit = head_commit;
   assign capture_slot = next_slot;
 
   // detect word and row ends
@@ -435,7 +453,7 @@ module ldc_writer
       error[ERR_SHORT_ROW] <= short_row;
       error[ERR_LONG_ROW] <= drop_long;
       error[ERR_OUTSIDE] <= drop_outside;
-      error[ERR_MID_FRAME] <= resolve;
+      error[ERR_MID_FRAME] <= resolve | begin_fill;
     end
   end
 
