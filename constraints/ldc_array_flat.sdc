@@ -13,6 +13,9 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# The SRAM has a typical view only, so it takes twice the derate of the cells.
+# The SRAM has a typical view only, so it takes twice the derate of the cells, on its arcs and on its setup and
+# hold checks, each made 10% harder (the early derate sets the hold check and the late one the setup check).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]

@@ -19,9 +19,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it takes twice the derate of the cells.
+# The SRAM has a typical view only, so it takes twice the derate of the cells, on its arcs and on its setup and
+# hold checks, each made 10% harder (the early derate sets the hold check and the late one the setup check).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
