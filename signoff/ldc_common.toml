@@ -15,6 +15,13 @@ vars = { LDC_CLK_PERIOD = "$clk_period" }
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# Directed tests of the frame commit, the resets and the malformed-stream status, at the ports
+[[extra_bench]]
+top = "ldc_directed_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/ldc_directed_tb.sv"]
+plusargs = ["+test=commit_accept", "+test=reset_commit", "+test=reset_recommit", "+test=midframe_last"]
+timescale = "1ns/1ps"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -28,8 +35,8 @@ reason = "commit and status request and acknowledge levels, each through a two-s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.g_staged*", "u_regs.error_hold*", "u_regs.frame_count_hold*"]
-reason = "staging words and the status copy are held stable while the synchronized request or acknowledge that loads them is high"
+from = ["u_regs.g_staged*", "u_regs.commit_repeat", "u_regs.error_hold*", "u_regs.frame_count_hold*"]
+reason = "staging words, the commit's repeat flag and the status copy are held stable while the synchronized request or acknowledge that qualifies them is high"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -28,6 +28,13 @@ ldc_runs=(
   "+test=lateral"
 )
 
+directed_runs=(
+  "+test=commit_accept"
+  "+test=reset_commit"
+  "+test=reset_recommit"
+  "+test=midframe_last"
+)
+
 passed=0
 failed=0
 
@@ -56,10 +63,10 @@ run_bench() {
   verdict=$(grep -v -E '^- |^FIGURE |^[[:space:]]*$' "$log" | tail -n 1)
   if [[ $verdict == "BENCH PASS" ]] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
     passed=$((passed + 1))
-    printf '%-34s pass %6.1f s  %s\n' "$top $plusargs" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    printf '%-38s pass %6.1f s  %s\n' "$top $plusargs" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   else
     failed=$((failed + 1))
-    printf '%-34s FAIL %6.1f s  see %s\n' "$top $plusargs" "$seconds" "$log"
+    printf '%-38s FAIL %6.1f s  see %s\n' "$top $plusargs" "$seconds" "$log"
     grep -m 5 -E '^ERROR|%Error|%Fatal' "$log"
   fi
 }
@@ -72,6 +79,14 @@ else
   failed=$((failed + ${#ldc_runs[@]}))
 fi
 
+if build_bench ldc_directed_tb "${models[@]}" "${rtl[@]}" tb/ldc_directed_tb.sv; then
+  for plusargs in "${directed_runs[@]}"; do
+    run_bench ldc_directed_tb "$plusargs"
+  done
+else
+  failed=$((failed + ${#directed_runs[@]}))
+fi
+
 array_rtl=("${rtl[@]}")
 [[ " ${rtl[*]} " == *" rtl/ldc_array.sv "* ]] || array_rtl+=(rtl/ldc_array.sv)
 if build_bench ldc_array_tb "${models[@]}" "${array_rtl[@]}" tb/ldc_array_tb.sv; then
@@ -82,6 +97,14 @@ fi
 
 if build_bench sram_tb tb/models/fakeram7_256x256.sv rtl/ldc_sram.sv tests/sram_tb.sv; then
   run_bench sram_tb ""
+else
+  failed=$((failed + 1))
+fi
+
+# Build the register file alone with the clock gate's cell model, which ldc_clock_gate instantiates.
+regs_rtl=(rtl/ldc_pkg.sv rtl/ldc_clock_gate.sv rtl/ldc_sync.sv rtl/ldc_regs.sv)
+if build_bench regs_tb tb/models/ICGx1_ASAP7_75t_L.sv "${regs_rtl[@]}" tests/regs_tb.sv; then
+  run_bench regs_tb ""
 else
   failed=$((failed + 1))
 fi
