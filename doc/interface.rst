@@ -188,12 +188,15 @@ Requests that meet
      - One per cycle, oldest first. The order is not visible at the ports.
    * - A commit while a frame is in progress
      - The frame keeps its configuration. The commit is taken by the first
-       frame start after the request has crossed to ``clk``, at most four
-       ``clk`` cycles after the write completes.
+       frame whose first pixel is accepted after the request has crossed to
+       ``clk``, at most four ``clk`` cycles after the write completes. A
+       frame start that was accepted earlier and waits in the block keeps the
+       configuration before it.
    * - A write to a staging register while a commit is pending
      - Refused with ``apb_pslverr``, and the register keeps its value.
    * - A write to ``COMMIT`` while a commit is pending
-     - Accepted, with no further effect.
+     - Accepted, with no further effect. ``COMMIT_PENDING`` stays 1 for one
+       more handshake (the specification, Register file).
    * - A write to an unmapped address or a read-only register
      - Refused with ``apb_pslverr``, no effect.
    * - ``ERROR`` set and cleared in one cycle

@@ -266,7 +266,8 @@ source rows below them wait, and the next frame's first rows follow once the
 last output row has been read.
 
 Frame configurations: the staged registers become a frame's configuration
-when that frame's first source pixel is accepted, if a commit is pending.
+when that frame's first source pixel is accepted, if a commit has crossed to
+``clk`` by then and is still pending.
 Otherwise the frame keeps the configuration of the frame before it. Two
 configuration slots are kept, so the writer can start frame ``N + 1`` while
 output frame ``N`` is still being produced. A third frame start waits (with
@@ -416,9 +417,16 @@ bits return 0.
 Staged registers read back their fields as written and other bits as 0. A
 commit is requested by writing 1 to ``COMMIT``. The request is made at the end
 of the write's setup phase and reaches ``clk`` two or three ``clk`` edges
-later. It is taken at the first source frame start after it has crossed, at
-most four ``clk`` cycles after the write completes. ``COMMIT_PENDING`` is 1
-from the write until the acknowledge has crossed back. A commit whose
+later. It is taken by the first frame whose first source pixel is accepted
+after the request has crossed, which is at most four ``clk`` cycles after the
+write completes. ``COMMIT_PENDING`` is 1 from the write until that frame
+starts, and falls at most five ``pclk`` cycles after the block starts the
+frame: two ``clk`` cycles after its first pixel is accepted, or, for a third
+frame start that waits, once output frame ``N`` has left the generator. A
+``COMMIT`` written while a commit is pending is taken again by the next frame
+start only if ``rst_n`` has cleared the configuration slots since the pending
+commit was taken. Otherwise it changes nothing, and ``COMMIT_PENDING`` then
+falls at most 11 ``pclk`` cycles after the frame start. A commit whose
 ``CTRL.CLEAR_ERRORS`` is 1 clears ``ERROR`` when it is taken. ``ERROR``,
 ``FRAME_COUNT`` and ``CLK_READY`` are copies that the register file refreshes
 continuously through the same request and acknowledge scheme, so a read can
