@@ -101,6 +101,61 @@ proc walk_tree {net depth} {
         }
     }
 }
+# Split a tree net that timing-driven placement left above the fanout limit: a copy of its driver, on the same
+# input, takes the half of the loads on the far side of their median x, so the polarity and depth stay as built
+proc split_tree_net {net} {
+    global block
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq ""} { error "scan_stitch: [$net getName] has [llength [$net getITerms]] pins and no driving cell to copy" }
+    set source [$driver getInst]
+    set input [lindex [lmap iterm [$source getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set moved [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    set name [$source getName]_split
+    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    set x [expr {round([::tcl::mathop::+ {*}[lmap load $moved { lindex $load 1 }]] / [llength $moved])}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap load $moved { lindex $load 2 }]] / [llength $moved])}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect [$input getNet] }
+    }
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $output }
+    }
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "scan_stitch: split [$net getName] ([llength $loads] loads), $name takes [llength $moved]"
+}
+
+proc wide_tree_nets {net} {
+    global scan_fanout_limit
+    set wide {}
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] > $scan_fanout_limit} { lappend wide $net }
+    foreach iterm $loads {
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} { lappend wide {*}[wide_tree_nets [$output getNet]] }
+            }
+        }
+    }
+    return $wide
+}
+foreach net [wide_tree_nets [[$block findBTerm scan_en] getNet]] {
+    if {[$net getBTerms] ne ""} { error "scan_stitch: the scan enable port drives [$net getName] beyond the fanout limit" }
+    split_tree_net $net
+}
+
 set tree_depth 0
 set tree_fanout 0
 set tree_sinks 0
