@@ -49,7 +49,7 @@ eco-synth: eco-copy
 	ln -sfn $(abspath build) $(ECO_SRC)/build
 	$(MAKE) -C $(ECO_SRC) --no-print-directory GRADE=$(GRADE) CHANGE= ECO_COPY=1 BUILD=$(ECO_BUILD) THREADS=$(THREADS) synth
 
-# Sign-off of the changed layout, from the copy, whose configuration freezes the base of release 1.2
+# Sign-off of the changed layout, from the copy, whose configuration freezes the base
 eco-signoff:
 	test -d $(ECO_SRC) || { echo "eco-signoff: no copy in $(ECO_SRC); run make eco-synth first"; exit 1; }
 	cd $(ECO_SRC) && signoff run signoff/ldc-$(ECO).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT)

@@ -7,7 +7,14 @@ set repair_critical_slew 150.0
 set repair_rounds 15
 set repair_radius 35.0
 set repair_near 15.0
-set repair_reach 50.0
+# The clusters one row and one column off lie about 66 um away, so the reach takes in the diagonal ones.
+set repair_reach 70.0
+# Nets over eco_far_slew when no spare is left within reach take one from farther away, since a buffer one
+# cluster row off still cuts the wire that sets their slew. There a free NAND2 or NOR2 with its inputs joined
+# may also serve as an inverter of a pair. Other nets keep the near reach, because far buffers lengthen their
+# paths.
+set repair_far_reach 100.0
+set repair_far_slew $eco_far_slew
 # A BUFx2 counts as this much farther than a BUFx4, and an inverter pair as farther still
 set repair_penalty {BUFx4 0.0 BUFx2 10.0 pair 20.0}
 
@@ -31,12 +38,16 @@ proc repair_tied {iterm} {
     return [expr {$net ne "NULL" && [regexp {^spare_c\d+_tie_\d+$} [$net getName]]}]
 }
 
-# Collect the free spare buffers and inverters
+# Collect the free spare buffers, inverters, and NAND2 and NOR2 gates for the far rounds
 set repair_free {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_c(\d+)_([A-Za-z0-9]+)_\d+$} [$inst getName] -> cluster cell]} continue
-    if {$cell ni {BUFx4 BUFx2 INVx2 INVx1}} continue
-    if {[repair_tied [$inst findITerm A]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+    if {$cell ni {BUFx4 BUFx2 INVx2 INVx1 NAND2x1 NOR2x1}} continue
+    set free [expr {[[$inst findITerm Y] getNet] eq "NULL"}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![repair_tied $iterm]} { set free 0 }
+    }
+    if {$free} {
         dict set repair_free [$inst getName] [list $cell [repair_place $inst] $inst]
     }
 }
@@ -122,7 +133,7 @@ proc repair_toward {from to length} {
 # Take the free spare buffer, or pair of inverters, that is nearest to a point
 # A pair starts at the inverter nearest to the point and ends at the INVx2, or else INVx1, nearest to that one.
 proc repair_take_buffer {point reach} {
-    upvar 1 repair_free free repair_penalty penalty
+    upvar 1 repair_free free repair_penalty penalty repair_reach near_reach
     set best ""
     set inverters {}
     foreach name [lsort [dict keys $free]] {
@@ -130,6 +141,10 @@ proc repair_take_buffer {point reach} {
         set cost [repair_distance $place $point]
         if {[string match INV* $cell]} {
             lappend inverters [list $cost $name]
+            continue
+        }
+        if {$cell in {NAND2x1 NOR2x1}} {
+            if {$reach > $near_reach} { lappend inverters [list [expr {$cost + 10.0}] $name] }
             continue
         }
         if {$cost > $reach} continue
@@ -142,8 +157,8 @@ proc repair_take_buffer {point reach} {
         set second ""
         foreach name [lsort [dict keys $free]] {
             lassign [dict get $free $name] cell place
-            if {$name eq $first || ![string match INV* $cell]} continue
-            set cost [expr {[repair_distance $place $first_place] + ($cell eq "INVx2" ? 0.0 : 10.0)}]
+            if {$name eq $first || ![string match INV* $cell] && ($cell ni {NAND2x1 NOR2x1} || $reach <= $near_reach)} continue
+            set cost [expr {[repair_distance $place $first_place] + [dict get {INVx2 0.0 INVx1 10.0 NAND2x1 20.0 NOR2x1 20.0} $cell]}]
             if {$second eq "" || $cost < [lindex $second 0]} { set second [list $cost $name] }
         }
         set distance [expr {[repair_distance $first_place $point] + [lindex $second 0]}]
@@ -166,6 +181,7 @@ set repair_used {}
 set repair_drivers {}
 set repair_stuck {}
 set repair_count 0
+set reach $repair_reach
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     estimate_parasitics -placement
 
@@ -176,6 +192,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         if {$driver eq "" || ![llength [repair_loads $net]]} continue
         lassign [repair_measure $net $driver] slew slack
         if {[repair_input_slew [$driver getInst]] > $repair_slew} continue
+        if {$reach > $repair_reach && $slew <= $repair_far_slew} continue
         if {$slew > $repair_slew || $slack < 0.0 && $slew > $repair_critical_slew} {
             lappend targets [list $slew $slack [$net getName] $net $driver]
         }
@@ -219,11 +236,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         }
 
         # Take the nearest spare, and leave the net as it is when none is within reach
-        set spare [repair_take_buffer $point $repair_reach]
+        set spare [repair_take_buffer $point $reach]
         if {$spare eq ""} {
-            if {$name ni $repair_stuck} {
-                puts "eco_spare_repair:   $name has no free spare buffer within $repair_reach um"
-                lappend repair_stuck $name
+            if {"$name $reach" ni $repair_stuck} {
+                puts [format "eco_spare_repair:   %-28s %6.1f ps, no free spare buffer within %.0f um" $name $slew $reach]
+                lappend repair_stuck "$name $reach"
             }
             continue
         }
@@ -237,9 +254,15 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
             lassign $link spare_name cell place inst
             set suffix [expr {[incr stage] < [llength $spare] ? "_n" : ""}]
             set output [odb::dbNet_create $block eco_buffer_$repair_count$suffix]
-            [$inst findITerm A] disconnect
-            [$inst findITerm A] connect $input
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm disconnect
+                $iterm connect $input
+            }
             [$inst findITerm Y] connect $output
+            $inst setDoNotTouch $kept
             set input $output
             lappend repair_drivers $spare_name
             dict incr repair_used $cell
@@ -251,6 +274,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         puts [format "eco_spare_repair:   %-28s %6.1f ps %8.1f ps slack, %d of %d loads to %s (%.1f, %.1f) on %s" \
             $name $slew [expr {$slack > 1e20 ? 0.0 : $slack}] [llength $group] [llength $loads] \
             [join [lmap link $spare { lindex $link 0 }] +] {*}$place [$output getName]]
+    }
+    if {!$inserted && $reach < $repair_far_reach} {
+        set reach $repair_far_reach
+        puts "eco_spare_repair: nets over $repair_far_slew ps may now take a spare within $reach um"
+        continue
     }
     if {!$inserted} break
 }

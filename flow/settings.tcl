@@ -134,6 +134,8 @@ set sram_clock_offset 3.0
 set cts_hold_margin 10
 # The routed block is repaired again where hold is under this, so that the chip keeps some hold inside each copy.
 set eco_hold_target 5
+# The spare buffer repair of a change takes spares from farther away for nets still over this slew, in ps.
+set eco_far_slew 300.0
 
 # Global route
 set grt_adjustment 0.3

@@ -1,4 +1,4 @@
-# Paragonite-LDC block with the lens-circle mask, made in metal only on release 1.2
+# Paragonite-LDC block with the lens-circle mask, made in metal only on the base layers of release 1.4
 # Run from the patched copy that make eco-copy writes (build/eco/mask/src, and build/eco/mask-1100/src at the
 # 1.1 GHz grade), whose RTL, bench, model and specification carry the change. -D grade=-1100 judges the change on the 1.1 GHz grade.
 include = ["signoff/ldc.limits.toml", "signoff/grade/ldc$grade-mask.toml", "signoff/ldc_common.toml", "signoff/ldc_power.toml"]
@@ -8,13 +8,13 @@ patience = 3
 [vars]
 grade = ""
 
-# The resynthesized patched RTL, and the layout of release 1.2 with the change in its wires and vias
+# The resynthesized patched RTL, and the base layout of release 1.4 with the change in its wires and vias
 [files]
 synth = "build/ldc$grade-mask/synth/ldc.v"
 def = "build/ldc$grade-mask/final/ldc.def"
 gds = "build/ldc$grade-mask/final/ldc.gds"
 
-# Every cell, fill and tap stays where release 1.2 put it; only wires and vias up to M7 change
+# Every cell, fill and tap stays where the base put it; only wires and vias up to M7 change
 [frozen]
 start = "build/ldc$grade/final/ldc.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -170,21 +170,32 @@ set refused_inverter [mask_expect [mask_driver [$refused_pin getNet]] {INV*} "~w
 dict set net write_ok [mask_pin_net $refused_inverter A]
 dict set cut_pin refused $refused_pin
 
-# Find the released read data at the D inputs of rdata_q
+# Find the released read data at the D inputs of rdata_q. Synthesis ends most bits in an inverter, whose input
+# is the inverted read data; a bit that ends in another gate gets a spare inverter in the read cone.
+set rdata_direct {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set register [mask_register "u_regs.rdata_q\[$bit\]"]
-    set inverter [mask_expect [mask_driver [mask_pin_net $register D]] {INV*} "the D input of u_regs.rdata_q\[$bit\]"]
-    dict set net rdata_n_$bit [mask_pin_net $inverter A]
+    set driver [mask_driver [mask_pin_net $register D]]
+    if {$driver eq ""} { mask_fail "the D input of u_regs.rdata_q\[$bit\] has no driver" }
+    if {[string match {INV*} [mask_kind $driver]]} {
+        dict set net rdata_n_$bit [mask_pin_net $driver A]
+    } else {
+        dict set net rdata_old_$bit [mask_pin_net $register D]
+        lappend rdata_direct $bit
+    }
     dict set cut_pin rdata_$bit [$register findITerm D]
 }
 
-# Find ~rst_n and the commit handshake registers
-set clk_reset_n [mask_qn u_rst_clk.sync]
+# Find the clk reset synchronizer, the inverted test mode and the commit handshake registers. The change makes
+# its own rst_n from them, because synthesis shapes that gate differently from grade to grade.
+dict set net clk_sync_n [mask_qn u_rst_clk.sync]
 set test_mode_inverter [mask_expect [[lindex [mask_loads [[$block findBTerm test_mode] getNet]] 0] getInst] {INV*} "the inverter on test_mode"]
-dict set net rst_n_n [mask_pin_net [mask_common_load $clk_reset_n {AND2*} \
-    [list [mask_pin_net $test_mode_inverter Y]] "~rst_n"] Y]
+dict set net test_mode_n [mask_pin_net $test_mode_inverter Y]
 dict set net sync_n [mask_qn u_regs.u_commit_request_sync.q]
 dict set net ack_n [mask_qn u_regs.commit_ack]
+dict set net repeat_n [mask_qn u_regs.commit_repeat]
+dict set net configured_n [mask_qn u_regs.commit_configured]
+dict set net marked_n [mask_qn u_writer.head_commit]
 
 # Take the slot enables from the clock gates
 foreach slot {0 1} {
@@ -283,6 +294,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 # Merge RHO_MAX into the read data
 set cone read
+foreach bit $rdata_direct {
+    gate D$bit.n INV A rdata_old_$bit Y rdata_n_$bit
+}
 for {set bit 0} {$bit < 8} {incr bit} {
     gate D$bit OAI22 A1 rdata_n_$bit A2 rdata_n_$bit B1 read_n B2 staged_n_$bit Y rdata_$bit
     cut rdata_$bit rdata_$bit
@@ -296,21 +310,27 @@ cut refused refused
 # Rebuild the slot selects
 # Commit take comes from its registers rather than from the buffer trees of the cfg0 and cfg1 load
 # multiplexers, which differ between grades. The slots use it only while a slot enable is high, when capture
-# is 1 or rst_n is 0, so capture can be left out.
+# is 1 or rst_n is 0, so capture can be left out. It needs the frame start's mark, an offered request, and a
+# request that is no repeat unless the slots were cleared since the last take.
 set cone selects
-gate F1 INV A rst_n_n Y rst_n
+gate F0 NAND2 A clk_sync_n B test_mode_n Y rst_n
+gate F1 INV A rst_n Y rst_n_n
 gate F2 NAND2 A ack_n B rst_n Y take_blocked
-gate F3 NOR2 A sync_n B take_blocked Y take
+gate F3 NOR2 A sync_n B take_blocked Y offered
+gate F9 NOR2 A repeat_n B configured_n Y repeat_answered
+gate F10 NOR2 A marked_n B repeat_answered Y marked_open
+gate F11 NAND2 A offered B marked_open Y take_n
+gate F12 INV A take_n Y take
 gate F4 NOR2 A rst_n_n B take Y keep
-gate F5 BUFx4 A take Y take_buffered
-gate F6 BUFx4 A keep Y keep_buffered
-gate F7 BUFx4 A enable_0 Y load_0
-gate F8 BUFx4 A enable_1 Y load_1
 
-# Load slot 0
+# Load slot 0, with buffers of its own for take, keep and the load enable beside its gates, so that no select
+# net spans both slots
 set cone slot0
+gate G.t BUFx4 A take Y take_0
+gate G.k BUFx4 A keep Y keep_0
+gate G.l BUFx4 A enable_0 Y load_0
 for {set bit 0} {$bit < 8} {incr bit} {
-    gate G$bit.1 AOI22 A1 take_buffered A2 staged_n_$bit B1 keep_buffered B2 slot1_n_$bit Y slot0_select_$bit
+    gate G$bit.1 AOI22 A1 take_0 A2 staged_n_$bit B1 keep_0 B2 slot1_n_$bit Y slot0_select_$bit
     gate G$bit.2 NAND2 A load_0 B slot0_select_$bit Y slot0_load_n_$bit
     gate G$bit.3 OAI22 A1 slot0_load_n_$bit A2 slot0_load_n_$bit B1 load_0 B2 slot0_n_$bit Y slot0_next_$bit
     gate G$bit.4 FLOP_clk D slot0_next_$bit QN slot0_n_$bit
@@ -319,8 +339,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 # Load slot 1
 set cone slot1
+gate H.t BUFx4 A take Y take_1
+gate H.k BUFx4 A keep Y keep_1
+gate H.l BUFx4 A enable_1 Y load_1
 for {set bit 0} {$bit < 8} {incr bit} {
-    gate H$bit.1 AOI22 A1 take_buffered A2 staged_n_$bit B1 keep_buffered B2 slot0_n_$bit Y slot1_select_$bit
+    gate H$bit.1 AOI22 A1 take_1 A2 staged_n_$bit B1 keep_1 B2 slot0_n_$bit Y slot1_select_$bit
     gate H$bit.2 NAND2 A load_1 B slot1_select_$bit Y slot1_load_n_$bit
     gate H$bit.3 OAI22 A1 slot1_load_n_$bit A2 slot1_load_n_$bit B1 load_1 B2 slot1_n_$bit Y slot1_next_$bit
     gate H$bit.4 FLOP_clk D slot1_next_$bit QN slot1_n_$bit
@@ -420,13 +443,13 @@ proc mask_place {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Choose the spares. The clk cones choose first, the compare and the flag chain ahead of the slots, and the
+# Choose the spares. The clk cones choose first, the compare, the flag chain and the commit take ahead of the slots, and the
 # pclk cones, which have 5 ns, take what is left. A cone's anchor is the centroid of the cells it connects to:
 # the drivers of the existing nets it reads, the cells whose pins it takes over, and the spares already chosen
 # on either side of it. Its gates then choose in the order above, each the nearest free spare of its kind to
 # the centroid of the cone's anchor and its own placed neighbours, so that chains stay together. Ties go to
 # the lower name.
-set cone_order {compare flag slot0 slot1 selects staging read access decode refusal}
+set cone_order {compare flag selects slot0 slot1 staging read access decode refusal}
 set producer {}
 set readers {}
 foreach entry $gates {
