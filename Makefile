@@ -144,6 +144,11 @@ CLOCK_STAGE ?= cts
 check-clock: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
 	CLOCK_STAGE=$(CLOCK_STAGE) $(call ROUTER,flow/clock_report.tcl)
 
+# Worst setup at SS and hold at FF into the SRAMs' pins, which rest on the SRAM's typical-only view
+.PHONY: sram-timing
+sram-timing: $(BUILD)/final/$(TOP).odb
+	$(call ROUTER,flow/sram_timing.tcl)
+
 # Floorplan and scan targets on the stitched global placement
 check-floorplan: $(BASE_BUILD)/gpl/$(TOP).odb
 	tclsh flow/check_floorplan.tcl $(BASE_BUILD)/gpl/$(TOP).def $(BASE_BUILD)/synth/synchronizers.txt
