@@ -827,11 +827,16 @@ side (constraints/ldc-compact_flow.sdc), which together cover the copies'
 100 ps clock difference and the 8 ps hold uncertainty with 17 ps to spare
 before any wire. The sign-off modes keep the block's budgets of 0 ps.
 
-The power grid is the block's: the same straps and pitches, M8 from edge to
-edge, and bumps by the same rule on the derivative's own M9 straps (32 VDD
-and 36 VSS pads, signoff/ldc-compact_power.toml, written by ``make
-DERIVATIVE=compact power-sources``). The derivative draws about the block's
-power on 78% of its area, so the drop rises by about a quarter.
+The power grid is the block's, with M5 straps at half the block's pitch (5 um
+for each net): M8 from edge to edge, and bumps by the same rule on the
+derivative's own M9 straps (32 VDD and 36 VSS pads,
+signoff/ldc-compact_power.toml, written by ``make DERIVATIVE=compact
+power-sources``). The derivative draws about the block's power on 78% of its
+area. At the block's M5 pitch a 20 um channel between two SRAM columns keeps
+a single VSS strap once the macros' halos take the other, and the row ends
+beside the macros drew VSS over about 10 um of rails (2.53% at SS, against
+the limit of 2.5%). At 5 um each supply keeps a strap within 5 um of those
+row ends.
 
 Spare cells follow the block's rule on the derivative's lattice: 32 clusters
 (the four nearest the staging registers with ``pclk`` flops) and 748 cells.

@@ -36,3 +36,9 @@ set view_library ${top}_compact
 # buffer within 50 um of its slowest nets (doc/plan.rst, Spare cells).
 set spare_buffer_clusters 8
 set spare_buffer_gates {BUFx2 1 BUFx4 2}
+
+# Power grid
+# M5 straps at half the block's pitch, because a 20 um channel between SRAM columns keeps only one VSS strap at
+# 10 um once the macros' halos take the other, and the rows' ends beside the macros then fed VSS over 10 um of
+# thin rails (2.53% static drop at SS).
+set strap_m5_pitch 5.0
