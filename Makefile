@@ -187,7 +187,7 @@ ci-model:
 	python3 -m pytest -q model
 	python3 model/gen_cases.py --check
 
-# Four-state reset check, and the SRAM wrapper against the macro model
+# Four-state reset check, the SRAM wrapper against the macro model, and the status copy of the register file
 # Each grade runs them in its own build folder, so that two grades can check side by side.
 SIM_BUILD ?= build/sim$(GRADE_SUFFIX)
 ci-sim:
@@ -200,6 +200,12 @@ ci-sim:
 	    -Mdir $(SIM_BUILD)/sram_tb rtl/ldc_sram.sv tb/models/fakeram7_256x256.sv tests/sram_tb.sv > $(SIM_BUILD)/sram_tb/build.log 2>&1
 	$(SIM_BUILD)/sram_tb/Vsram_tb | tee $(SIM_BUILD)/sram_tb/run.log
 	grep -qx 'BENCH PASS' $(SIM_BUILD)/sram_tb/run.log
+	mkdir -p $(SIM_BUILD)/regs_tb
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module regs_tb \
+	    -Mdir $(SIM_BUILD)/regs_tb tb/models/ICGx1_ASAP7_75t_L.sv rtl/ldc_pkg.sv rtl/ldc_clock_gate.sv rtl/ldc_sync.sv \
+	    rtl/ldc_regs.sv tests/regs_tb.sv > $(SIM_BUILD)/regs_tb/build.log 2>&1
+	$(SIM_BUILD)/regs_tb/Vregs_tb | tee $(SIM_BUILD)/regs_tb/run.log
+	grep -qx 'BENCH PASS' $(SIM_BUILD)/regs_tb/run.log
 
 ci-bench:
 	signoff run $(BLOCK_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(NAME)_bench
