@@ -16,11 +16,9 @@ from pathlib import Path
 RELEASED = "tb/models/fakeram7_256x256.sv"
 BENCH_COPY = "tb/models/fakeram7_256x256_reads.sv"
 
-# The lines that the count adds: its package, and the block that counts a read at each rising edge
+# The lines that the count adds: the block that counts a read at each rising edge into its package, which
+# stands in a file of its own
 COUNT_LINES = {
-    "package fakeram7_256x256_reads;",
-    "longint unsigned count = 0;",
-    "endpackage",
     "always @(posedge clk) begin",
     "if (ce_in === 1'b1 && we_in === 1'b0) fakeram7_256x256_reads::count++;",
     "end",
