@@ -7,14 +7,14 @@ set repair_critical_slew 150.0
 set repair_rounds 15
 set repair_radius 35.0
 set repair_near 15.0
-# The clusters one row and one column off lie about 66 um away, so the reach takes in the diagonal ones.
-set repair_reach 70.0
+set repair_reach 50.0
 # Nets over eco_far_slew when no spare is left within reach take one from farther away, since a buffer one
 # cluster row off still cuts the wire that sets their slew. There a free NAND2 or NOR2 with its inputs joined
-# may also serve as an inverter of a pair. Other nets keep the near reach, because far buffers lengthen their
-# paths.
+# may also serve as an inverter of a pair. Only nets with this much setup slack go so far, because a far
+# buffer lengthens the path through it.
 set repair_far_reach 100.0
 set repair_far_slew $eco_far_slew
+set repair_far_slack 150.0
 # A BUFx2 counts as this much farther than a BUFx4, and an inverter pair as farther still
 set repair_penalty {BUFx4 0.0 BUFx2 10.0 pair 20.0}
 
@@ -192,7 +192,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         if {$driver eq "" || ![llength [repair_loads $net]]} continue
         lassign [repair_measure $net $driver] slew slack
         if {[repair_input_slew [$driver getInst]] > $repair_slew} continue
-        if {$reach > $repair_reach && $slew <= $repair_far_slew} continue
+        if {$reach > $repair_reach && ($slew <= $repair_far_slew || $slack < $repair_far_slack)} continue
         if {$slew > $repair_slew || $slack < 0.0 && $slew > $repair_critical_slew} {
             lappend targets [list $slew $slack [$net getName] $net $driver]
         }
