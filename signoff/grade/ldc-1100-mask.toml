@@ -7,7 +7,7 @@ clk_period = "909"
 # Only the nets that the change touches are rerouted
 [[goal]]
 figure = "nets_rerouted"
-max = 379
+max = 337
 
 # RHO_MAX's staging word sits on the spare pclk flops that the change took at this grade (its report names
 # each with its register), and crosses to clk as the other staging words do
