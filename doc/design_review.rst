@@ -451,3 +451,74 @@ found while the release ran.
        fb74ac2 (runs/021). The failed RTL check in the default run of
        339c4c3 was not caused by it: that check passed alone on a layout
        rebuilt with the 339c4c3 patch (runs/021)
+
+Directed tests at the ports and a reading of the crossings found five faults
+of the register file and the source writer after release 1.3, and a reading
+of the requirements found two targets judged too weakly. Release 1.4 mends
+them in every design (runs/022); R6 and R7 were found while it ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - R1
+     - A frame start that waited in the writer's input register took a
+       commit written after its first pixel was accepted.
+     - fixed
+     - The writer marks a frame-start beat accepted while a commit is
+       offered, and capture takes the commit only with that mark.
+     - ``commit_accept`` of tb/ldc_directed_tb.sv
+   * - R2
+     - The first frame start after ``rst_n`` missed a pending commit, and a
+       ``COMMIT`` written during ``rst_n`` just after a take was lost.
+     - fixed
+     - The commit and status request synchronizers are out of ``rst_n``; a
+       ``COMMIT`` written while one is pending is raised again as a repeat,
+       which ``clk`` takes only if ``rst_n`` cleared the slots since its
+       last take.
+     - ``reset_commit`` and ``reset_recommit``
+   * - R3
+     - A frame start inside the last row set no ``ERROR`` bit, and after a
+       short ``rst_n`` the status words could change while ``pclk`` copied
+       them.
+     - fixed
+     - ``MID_FRAME`` is set with the black fill of a cut row; the status
+       acknowledge holds through ``rst_n`` until ``pclk`` withdraws the
+       request.
+     - ``midframe_last``, tests/regs_tb.sv (in ``make ci-sim``)
+   * - R4
+     - Power and static drop were judged at the typical corner, and the
+       compact derivative's VSS then dropped 2.53% at SS against its 2.5%.
+     - fixed
+     - The locked limits judge them at SS; the derivative's M5 straps are
+       at half the block's pitch.
+     - sign-off ``power`` and ``ir`` of every block
+   * - R5
+     - The SRAM's 10% derate scaled its arcs but not its setup and hold
+       checks.
+     - fixed
+     - ``-cell_check`` derates on the SRAM in every constraint file that
+       derates it, each making its check harder.
+     - sign-off ``slack``, ``make sram-timing``
+   * - R6
+     - The lens-circle mask's layouts were judged on the first path group
+       of the flow's setup report, the bound between ``pclk`` and ``clk``,
+       and missed ``clk`` setup by 119.8 ps and 297.4 ps.
+     - fixed at the released grade, open at the 1.1 GHz grade
+     - The repair keeps far spares off paths with less than 150 ps of
+       slack; ``ldc-1100-mask`` still misses by 180.1 ps.
+     - the flow's reports read over every path group, ``make array-flat
+       CHANGE=mask``, the changed blocks' sign-off
+   * - R7
+     - The mask bench's read count sat in a package inside its SRAM model,
+       which the gate-level runs replace, so the patched bench did not
+       build there.
+     - fixed
+     - The package stands in a file of its own, and the model only counts
+       into it.
+     - ``ldc-mask``'s ``gatesim``

@@ -756,7 +756,9 @@ The outline is sized for about 70% utilization at the first placement, from
 release 1.2's cells (9,004 um2 at synthesis, 1,175 um2 more for the scan
 flops, about 200 um2 of taps), its 120 um2 of spares and the 22,344 um2 of
 SRAMs. The SRAM stack and the keep-out above the eastern column set the core
-height to 188.19 um, and the width follows from the area:
+height to 188.19 um, and the width follows from the area of the cells that
+each build synthesizes: 253.69 um with release 1.3's RTL, and 253.58 um with
+release 1.4's, whose figures the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -766,25 +768,25 @@ height to 188.19 um, and the width follows from the area:
      - Compact derivative
    * - Die (um)
      - 305.91 x 205.47
-     - 253.69 x 192.51
+     - 253.58 x 192.51
    * - Die area (um2)
      - 62,855
-     - 48,838
+     - 48,817
    * - Core (um)
      - 301.59 x 201.15
-     - 249.37 x 188.19
+     - 249.26 x 188.19
    * - Utilization at the first placement
-     - 54.8%
-     - 70.5%
+     - 54.7%
+     - 70.7%
    * - Western SRAM columns at x (um)
      - 2.16, 55.41
      - 2.16, 55.41
    * - Eastern SRAM columns at x (um)
      - 217.25, 270.50
-     - 165.03, 218.28
+     - 164.92, 218.17
    * - Centre between the inner columns (um)
      - 128.5
-     - 76.3
+     - 76.2
 
 The SRAMs keep the block's four columns of two, flush with the south edge,
 and the narrower core takes its room out of the centre and the strip above
@@ -810,16 +812,16 @@ south edge.
      - 88.000 to 103.872
    * - ``s_axis_tdata[31]`` to ``scan_out[0]``, north edge, at x
      - 112.032 to 152.352
-     - 85.920 to 126.240
+     - 85.872 to 126.192
    * - ``clk``, north edge, at x
      - 152.928
-     - 126.816
+     - 126.768
    * - ``pclk`` to ``apb_pslverr``, north edge, at x
      - 153.504 to 203.040
-     - 127.392 to 176.928
+     - 127.344 to 176.880
    * - ``m_axis_tdata[31]`` to ``m_axis_tlast``, south edge, at x
      - 142.560 to 162.720
-     - 116.448 to 136.608
+     - 116.400 to 136.560
 
 The timing bus's pass-through is shorter on the narrower die, so the layout
 asks for 80 ps of minimum delay on the output side and 45 ps on the input
