@@ -110,34 +110,48 @@ release 1.2's committed digest, then the change on it.
        253.69 x 192.51 um outline with its own pin offsets, layout, views,
        GDS and hand-off files (``ldc-compact.*``). ``ldc`` and ``ldc-1100``
        are unchanged.
+   * - 1.4
+     - 94c9f95
+     - mends of the frame commit, the resets and ``ERROR.MID_FRAME`` in the
+       RTL of every design (doc/interface.rst gives the behaviour), so every
+       design is laid out again: new base layers, spare tables, views, GDS and
+       hand-off files for ``ldc``, ``ldc-1100`` and ``ldc-compact``, and the
+       lens-circle mask made again in metal on the new base of ``ldc`` (the
+       1.1 GHz grade's change is not released). The outlines, pins and
+       keep-outs of ``ldc`` and ``ldc-1100`` and every port budget are
+       unchanged; ``ldc-compact`` is 0.11 um narrower and its M5 straps are
+       at half the block's pitch. Power and static drop are judged at SS,
+       and the SRAM's setup and hold checks take its 10% derate.
 
-A chip that takes release 1.2 must take its views and GDS together; the views
-of release 1.1 do not hold the spare flops' clock loads.
+Release 1.4 changes the RTL of every design, so a chip takes all the files
+of one design from that release together: GDS, views, netlist, parasitics,
+constraints and model. Files of release 1.3 or earlier describe logic that
+the layouts of release 1.4 do not have.
 
-A chip that takes release 1.2.1 takes its GDS, views, netlist, parasitics and
-model together from build/handoff-mask (build/handoff-1100-mask): the views
-of release 1.2 time the same ports and clocks, but not the mask's logic, and
-release 1.2's model has no ``RHO_MAX``. The change keeps every clock buffer,
-sink and clock wire, but its new wires add coupling capacitance to clock nets
-near them. At the released grade the clock insertion stays within 1 ps of
-release 1.2's below (sign-off mean latency at the registers 242.0 ps against
-241.1 ps). At the 1.1 GHz grade, where the change's wires pass the clock's
-root net (``clknet_0_clk``, 10.7 fF in release 1.2, 15.6 fF with the
-change), it is 7.8 ps later: 244.5 ps against 236.7 ps at the registers, and
-258.5 ps mean, 283.7 ps at most with the SRAM clock pins against 252.7 ps and
-275.8 ps (runs/019). The views of each release carry their own insertion, so a
-chip balances to the views of the release it takes.
+A chip that takes the lens-circle mask takes its files from build/handoff-mask:
+the change made in metal on release 1.4's base
+layers, whose views time the same ports and clocks as the base's and whose
+model has ``RHO_MAX``. The change keeps every clock buffer, sink and clock
+wire, but its new wires add coupling capacitance to clock nets near them:
+at the released grade it takes the root net ``clknet_0_clk`` from 10.15 to
+16.02 fF of wire and the clock 5.8 ps later (``make check-clock``, mean
+with the SRAM clock pins 248.5 ps against 242.7 ps, runs/022). The
+1.1 GHz grade's change is not released in 1.4. The views of each design
+carry their own insertion, so a chip balances to the views of the design it
+takes.
 
 
 Compact derivative
 ------------------
 
-``ldc-compact`` (release 1.3) is a macro of 253.69 x 192.51 um (48,838 um2,
-22.3% smaller than ``ldc``) for a row of four copies in less room. It has the
-block's RTL, ports, clocks, modes, port budgets and keep-out, and release
-1.2's function: the lens-circle mask of release 1.2.1 was made in metal on
-release 1.2's masks and is not part of the derivative, whose model is
-model/ldc_model.py as released with 1.2. The cell is ``ldc`` in its views,
+``ldc-compact`` (release 1.3, laid out again in release 1.4) is a macro of
+253.58 x 192.51 um (48,817 um2, 22.3% smaller than ``ldc``) for a row of four
+copies in less room. Its width follows from the synthesized area, so release
+1.4 is 0.11 um narrower than release 1.3 and its north and south pins lie
+0.048 um further west; place its copies by release 1.4's abstract. It has
+the block's RTL, ports, clocks, modes, port budgets and keep-out, and the
+block's function without the lens-circle mask, which is a metal-only change
+of ``ldc``; its model is model/ldc_model.py. The cell is ``ldc`` in its views,
 as in every grade. Build it with ``make DERIVATIVE=compact`` and ``make
 DERIVATIVE=compact handoff``; its files stand in build/handoff-compact, named
 ``ldc-compact.gds``, ``ldc-compact.lef``, ``ldc-compact_ss.lib`` and so on.
@@ -162,24 +176,23 @@ the smaller outline:
      - y = 88.000 to 103.872, 0.512 apart
    * - ``s_axis_*``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north, M5
-     - x = 85.920 to 126.240, 0.576 apart
+     - x = 85.872 to 126.192, 0.576 apart
    * - ``clk``
      - north, M5
-     - x = 126.816
+     - x = 126.768
    * - ``pclk``, ``presetn``, ``apb_*``
      - north, M5
-     - x = 127.392 to 176.928, 0.576 apart
+     - x = 127.344 to 176.880, 0.576 apart
    * - ``m_axis_*``
      - south, M5
-     - x = 116.448 to 136.608, 0.576 apart
+     - x = 116.400 to 136.560, 0.576 apart
    * - Keep-out for the process monitor
      - northeast corner
-     - x = 231.53 to 251.53, y = 170.35 to 190.35, open above M7
+     - x = 231.42 to 251.42, y = 170.35 to 190.35, open above M7
 
 The M8 straps run from edge to edge as in the block, so abutted copies join
 their rails. The clock arrives earlier than in ``ldc``, by the derivative's
-views of release 1.3 (judged at commit 339c4c3 and rebuilt equal at fb74ac2, runs/021), which equal those of the
-development build (runs/020):
+views of release 1.4 (runs/022):
 
 .. list-table:: Compact derivative, register arrival after the pin
    :header-rows: 1
@@ -190,26 +203,26 @@ development build (runs/020):
      - ``pclk`` earliest
      - ``pclk`` latest
    * - SS
-     - 195.3 ps
-     - 239.6 ps
-     - 94.9 ps
-     - 112.2 ps
+     - 171.9 ps
+     - 222.4 ps
+     - 104.9 ps
+     - 120.1 ps
    * - TT
-     - 150.8 ps
-     - 182.8 ps
-     - 72.8 ps
-     - 85.6 ps
+     - 134.8 ps
+     - 171.6 ps
+     - 81.3 ps
+     - 92.9 ps
    * - FF
-     - 126.7 ps
-     - 151.7 ps
-     - 60.9 ps
-     - 72.0 ps
+     - 115.5 ps
+     - 145.5 ps
+     - 68.4 ps
+     - 79.4 ps
 
 The derivative's layout asks for more minimum delay on both sides of the
 timing bus than the sign-off budgets, so that its shorter pass-through keeps
-hold between copies: flat timing of its array gives +91.8 ps of bus hold with
-the receiving copy's ``clk`` 100 ps late, and +268.8 ps of bus setup with it
-100 ps early (release 1.3, runs/021).
+hold between copies: flat timing of its array gives +88.6 ps of bus hold with
+the receiving copy's ``clk`` 100 ps late, and +212.1 ps of bus setup with it
+100 ps early (release 1.4, runs/022).
 
 Clock insertion after a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,8 +231,10 @@ A later change made in metal only keeps every clock buffer and clock wire,
 but its new wires can run beside the clock's root nets on the neighbouring
 layers and add coupling capacitance to them. In release 1.2.1 that took the
 1.1 GHz grade's ``clknet_0_clk`` from 10.7 to 15.6 fF and its clock 7.8 ps
-later at every register, about 1.6 ps for each fF (runs/019). The derivative's
-root net holds 7.38 fF of wire (``make DERIVATIVE=compact check-clock``). When
+later at every register, about 1.6 ps for each fF (runs/019). In release 1.4
+the root net holds 10.15 fF of wire in ``ldc``, 12.80 fF in ``ldc-1100`` and
+23.69 fF in ``ldc-compact`` (``make check-clock``), and the lens-circle mask
+took ``ldc``'s to 16.02 fF and its clock 5.8 ps later. When
 you balance a chip's clock to any release of ``ldc`` or ``ldc-compact``, leave
 10 ps of insertion delay in hand on each copy's ``clk`` for a later metal-only
 change: a change that adds the 5 fF seen in release 1.2.1 uses 8 ps of it. The
@@ -359,9 +374,8 @@ Each copy has separate ``clk`` and ``pclk`` pins. The copy's clock tree adds
 its insertion delay behind each pin, and the views carry it. The tables give
 the earliest and latest register arrival after the pin for a rising edge with
 a 0 ps transition at the pin, as the views' clock tree tables state them,
-from the views of release 1.2 (commit a47f268, runs/017). The spare flops
-joined the trees in release 1.2, so these differ from release 1.1's by up to
-16 ps.
+from the views of release 1.4 (runs/022). Each release's layout has its own
+trees, so take the figures of the release whose views you time.
 
 .. list-table:: Released grade (1.0 GHz)
    :header-rows: 1
@@ -372,20 +386,20 @@ joined the trees in release 1.2, so these differ from release 1.1's by up to
      - ``pclk`` earliest
      - ``pclk`` latest
    * - SS
-     - 211.7 ps
-     - 260.9 ps
-     - 102.1 ps
-     - 116.1 ps
+     - 194.6 ps
+     - 252.1 ps
+     - 104.4 ps
+     - 119.0 ps
    * - TT
-     - 164.3 ps
-     - 201.8 ps
-     - 78.9 ps
-     - 89.1 ps
+     - 152.6 ps
+     - 194.9 ps
+     - 80.9 ps
+     - 91.5 ps
    * - FF
-     - 138.9 ps
-     - 170.6 ps
-     - 66.7 ps
-     - 75.3 ps
+     - 129.0 ps
+     - 164.1 ps
+     - 68.1 ps
+     - 78.7 ps
 
 .. list-table:: 1.1 GHz grade
    :header-rows: 1
@@ -396,20 +410,20 @@ joined the trees in release 1.2, so these differ from release 1.1's by up to
      - ``pclk`` earliest
      - ``pclk`` latest
    * - SS
-     - 204.7 ps
-     - 253.3 ps
-     - 89.9 ps
-     - 107.5 ps
+     - 200.8 ps
+     - 250.9 ps
+     - 104.1 ps
+     - 117.6 ps
    * - TT
-     - 159.7 ps
-     - 196.6 ps
-     - 69.5 ps
-     - 82.9 ps
+     - 157.0 ps
+     - 192.9 ps
+     - 80.2 ps
+     - 91.0 ps
    * - FF
-     - 136.1 ps
-     - 166.4 ps
-     - 58.5 ps
-     - 70.0 ps
+     - 133.6 ps
+     - 165.7 ps
+     - 67.4 ps
+     - 76.9 ps
 
 Drive the four ``clk`` pins from one source and balance your tree to the pins,
 not to the registers, since the copies have identical trees inside. The
@@ -422,24 +436,24 @@ The arrival at the ``clk`` pins of two abutted copies may differ by at most
 - Released grade: the timing bus spends 550 + 550 ps of the 1,000 ps period
   outside the two copies, so the budgets leave 100 ps for a receiving clock
   that is early. Hold at FF does not depend on the period: the bus keeps
-  +114.7 ps of hold with the clocks aligned (flat), so a receiving clock up
-  to about 114 ps late still holds.
+  +109.7 ps of hold with the clocks aligned (flat), so a receiving clock up
+  to about 109 ps late still holds.
 - 1.1 GHz grade: at 909 ps the same budgets leave 191 ps for a receiving
   clock that is early, but hold at FF is still what bounds the difference.
-  The bus keeps +151.7 ps of hold with the clocks aligned (flat), since the
+  The bus keeps +158.0 ps of hold with the clocks aligned (flat), since the
   grade's layout gives both sides of the bus extra hold delay; keep the
   difference to 100 ps, as for the released grade.
 
 ``make array-flat`` times the timing bus between copies with the next copy's
 ``clk`` 100 ps early and 100 ps late. With the receiving clock early the bus
-keeps +327.9 ps of setup at SS in the released grade and +273.9 ps in the
-1.1 GHz grade; with it late it keeps +14.7 ps and +51.7 ps of hold at FF
-(flat, runs/017). Flat timing joins each bus net's two halves, one in each
-copy's parasitics, and agrees with the views within 1 ps on the worst bit
-(+14.5 ps and +52.5 ps with the views). Single bits of the 1.1 GHz grade read
-up to 2.4 ps more hold in the views than flat, since a Liberty pin holds the
-``tbus_in`` wire as one lumped load, so keep 2.5 ps of the views' hold per
-bit in hand if you time the bus bit by bit.
+keeps +410.1 ps of setup at SS in the released grade and +278.3 ps in the
+1.1 GHz grade; with it late it keeps +9.7 ps and +58.0 ps of hold at FF
+(flat, release 1.4, runs/022). Flat timing joins each bus net's two halves,
+one in each copy's parasitics, and agrees with the views within 0.5 ps on the
+worst bit (+9.5 ps and +57.8 ps with the views). A Liberty pin holds the
+``tbus_in`` wire as one lumped load, so single bits can read a little more
+hold in the views than flat; keep 2.5 ps of the views' hold per bit in hand
+if you time the bus bit by bit.
 
 
 Resets
@@ -573,62 +587,89 @@ within each copy and 0.5% within ``ldc_array``.
 Figures and margins
 -------------------
 
-Both grades' figures come from release 1.2 (``make signoff`` and ``make
-signoff GRADE=1100`` on clean checkouts of commit a47f268, runs/017).
+The figures come from release 1.4's runs (runs/022): ``make signoff`` of each
+grade's base and of the derivative, and the lens-circle mask's own run.
+Figures marked as estimates rest on the SRAM's typical-only view: the SRAMs'
+power and the power and drop that include it, and the setup and hold at the
+SRAM pins, whose checks take a 10% derate on that view.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Released grade (1.0 GHz)
-     - 1.1 GHz grade
+     - ``ldc`` (1.0 GHz)
+     - ``ldc-1100`` (1.1 GHz)
+     - ``ldc-compact``
      - Source
-   * - Power of one copy, worst-case workload
-     - 37.49 mW, 24.0 mW of it in the SRAMs
-     - 41.23 mW, 26.2 mW of it in the SRAMs, with ``clk`` at 909 ps
+   * - Power of one copy at SS, worst-case workload (estimate)
+     - 37.35 mW, 24.02 mW of it in the SRAMs
+     - 39.87 mW, 26.19 mW in the SRAMs, with ``clk`` at 909 ps
+     - 36.93 mW, 23.99 mW in the SRAMs
      - the block's sign-off
-   * - Power of the array, four copies
-     - 149.96 mW (each copy counted with its own 37.49 mW)
-     - 164.90 mW (each copy counted with its own 41.23 mW)
+   * - Power of the array, four copies (estimate)
+     - 149.40 mW
+     - 159.47 mW
+     - 147.70 mW
      - the array's sign-off
-   * - Static drop within a copy
-     - VDD 1.25%, VSS 1.28% (limit 2.5%)
-     - VDD 1.44%, VSS 1.32%
+   * - Static drop within a copy at SS (estimate)
+     - VDD 1.89%, VSS 1.39% (limit 2.5%)
+     - VDD 2.13%, VSS 1.64%
+     - VDD 1.30%, VSS 1.34%
      - the block's sign-off
    * - Setup slack inside a copy at SS
-     - +29.6 ps
-     - +30.4 ps
+     - +63.8 ps
+     - +40.6 ps
+     - +38.3 ps
      - the block's sign-off
    * - Hold slack inside a copy at FF
-     - +10.7 ps (sign-off), +9.9 ps in the flat array
-     - +5.6 ps (sign-off), +6.9 ps in the flat array
+     - +13.5 ps (sign-off), +13.6 ps in the flat array
+     - +12.6 ps, +12.9 ps
+     - +10.4 ps, +10.0 ps
      - the block's sign-off, ``make array-flat``
+   * - Setup and hold into the SRAM pins (estimate)
+     - +496.5 ps at SS, +18.4 ps at FF
+     - +411.4 ps, +22.0 ps
+     - +498.2 ps, +12.4 ps
+     - ``make sram-timing``
    * - Port times of the views against the block's timing
-     - within 2.13 ps at SS, 2.32 ps at TT and 2.12 ps at FF
-     - within 6.41 ps at SS, 6.24 ps at TT and 5.37 ps at FF, the largest
-       at the ``tbus_in`` pins
+     - within 6.84 ps at SS, 6.60 ps at TT and 5.60 ps at FF
+     - within 9.89 ps at SS (``s_axis_tready``), 5.91 ps at TT, 4.81 ps at
+       FF
+     - 10.51 ps at SS (``tbus_in[17]``, the view 10.51 ps harder), 9.22 ps
+       at TT, 7.45 ps at FF
      - ``make compare-views``
    * - Timing bus, receiving ``clk`` 100 ps late, hold at FF
-     - +14.7 ps flat, +14.5 ps with the views
-     - +51.7 ps flat, +52.5 ps with the views
+     - +9.7 ps flat, +9.5 ps with the views
+     - +58.0 ps, +57.8 ps
+     - +88.6 ps, +87.4 ps
      - ``make array-flat``
    * - Timing bus, receiving ``clk`` 100 ps early, setup at SS
-     - +327.9 ps flat, +327.6 ps with the views
-     - +273.9 ps flat, +269.7 ps with the views
+     - +410.1 ps flat, +409.7 ps with the views
+     - +278.3 ps, +277.8 ps
+     - +212.1 ps, +210.8 ps
      - ``make array-flat``
+
+The lens-circle mask on the released grade (``ldc-mask``) keeps its base's
+figures within a few ps: setup +63.8 ps at SS and hold +13.5 ps at FF,
+37.33 mW and a drop of VDD 1.88% and VSS 1.39% at SS (estimates), views
+within 6.84 ps of its timing, and the timing bus +409.4 ps with the
+receiving ``clk`` early and +9.3 ps with it late. Its slowest new net reaches
+311.9 ps of the 320 ps slew limit.
 
 These are margins that the chip must not consume:
 
-- Hold inside a copy was signed off at +10.7 ps in the released grade and
-  +5.6 ps in the 1.1 GHz grade, with ``BUFx4_ASAP7_75t_L`` driving the clock
-  pins. A slower clock edge at a pin spends that margin, and the views cannot
-  show it, because they hold no path between the copy's registers.
-- The views agree with the block's timing within 2.4 ps (released grade) and
-  6.5 ps (1.1 GHz grade) at every port and corner, so keep at least that
-  much slack at every port of a copy when you time the chip with them. In
-  the 1.1 GHz grade the largest differences are at the ``tbus_in`` pins,
-  where the comparison drives the view's pin as a lumped load.
-- With the receiving copy's ``clk`` 100 ps late, hold on the timing bus keeps
-  +14.7 ps (released grade) and +51.7 ps (1.1 GHz grade) at FF in flat
-  timing, so the 100 ps allowed between abutted copies is the limit to keep
-  in both grades; the copies' trees themselves are identical.
+- Hold inside a copy was signed off at +13.5 ps in the released grade,
+  +12.6 ps in the 1.1 GHz grade and +10.4 ps in the derivative, with
+  ``BUFx4_ASAP7_75t_L`` driving the clock pins. A slower clock edge at a pin
+  spends that margin, and the views cannot show it, because they hold no
+  path between the copy's registers.
+- The views agree with the block's timing within 6.9 ps (released grade) and
+  9.9 ps (1.1 GHz grade) at every port and corner, so keep at least that
+  much slack at every port of a copy when you time the chip with them. The
+  derivative's view of ``tbus_in[17]`` asks 10.5 ps more setup than its
+  block, which is on the safe side.
+- With the receiving copy's ``clk`` 100 ps late, hold on the timing bus
+  keeps only +9.7 ps at FF in the released grade (flat), +58.0 ps in the
+  1.1 GHz grade and +88.6 ps in the derivative, so the 100 ps allowed between
+  abutted copies is the limit to keep; the copies' trees themselves are
+  identical.

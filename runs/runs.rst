@@ -302,3 +302,48 @@ Runs
      - 0 (router)
      - 0 (router and drc)
      - 62,855 die
+   * - 022-release-1.4 (bases)
+     - 3744981, clean checkout, ``make signoff PARTS=base`` at both grades
+     - final, GDS, views, arrays; ldc and ldc-1100 SIGNOFF PASS, ldc_array and ldc_array-1100 SIGNOFF OPEN (three tool rows); 5,429 s and 7,329 s
+     - +63.8 (ldc), +40.6 (ldc-1100) (SS, sign-off)
+     - 0
+     - +13.5, +12.6 (FF, sign-off)
+     - 0 (router)
+     - 0 (router and drc)
+     - 62,855 die
+   * - 022-release-1.4 (compact derivative, first)
+     - 3744981, clean checkout, ``make DERIVATIVE=compact signoff``
+     - final, GDS, views; ldc-compact SIGNOFF FAIL on ir alone (VSS 2.53% at SS); array stopped
+     - not read
+     - not read
+     - not read
+     - 0 (router)
+     - not read
+     - 48,817 die
+   * - 022-release-1.4 (compact derivative)
+     - edc70eb, clean checkout, ``make DERIVATIVE=compact signoff``
+     - final, GDS, views, array; ldc-compact SIGNOFF PASS, compare-views FAIL (10.51 ps), ldc_array-compact SIGNOFF OPEN (three tool rows), 5,588 s
+     - +38.3 (SS, sign-off)
+     - 0
+     - +10.4 (FF, sign-off)
+     - 0 (router)
+     - 0 (router and drc)
+     - 48,817 die
+   * - 022-release-1.4 (lens-circle mask, first)
+     - 03e7165, clean checkout, ``make signoff PARTS=changes`` at both grades
+     - ECO, views, arrays; both block sign-offs ended by the machine's memory; arrays stopped
+     - -119.8 (ldc-mask), -297.4 (ldc-1100-mask) (SS, flow)
+     - not read
+     - +13.6, +13.2 (FF, flow)
+     - 0 (router)
+     - 0 (router)
+     - 62,855 die
+   * - 022-release-1.4 (lens-circle mask)
+     - 900e714, clean checkout, the change part's steps
+     - ECO, views, array; ldc-mask SIGNOFF PASS, ldc_array-mask SIGNOFF FAIL on levels, power and ir, which found no block report and pass run again alone; open otherwise on the three tool rows; ldc-1100-mask layout and --only slack,electrical,clocks
+     - +63.8 (ldc-mask), -180.9 (ldc-1100-mask) (SS, sign-off)
+     - not read
+     - +13.5 (FF, sign-off)
+     - 0 (router)
+     - 0 (router and drc)
+     - 62,855 die
