@@ -270,10 +270,11 @@ when that frame's first source pixel is accepted, if a commit has crossed to
 ``clk`` by then and is still pending.
 Otherwise the frame keeps the configuration of the frame before it. Two
 configuration slots are kept, so the writer can start frame ``N + 1`` while
-output frame ``N`` is still being produced. A third frame start waits (with
-``s_axis_tready`` low) until output frame ``N`` has left the generator. Every
-slot of the coordinate pipeline carries its frame's configuration select, so
-pixels of two frames never mix coefficients.
+output frame ``N`` is still being produced. A third frame start is taken, with
+at most one beat after it, and then waits (with ``s_axis_tready`` low) until
+output frame ``N`` has left the generator. Every slot of the coordinate
+pipeline carries its frame's configuration select, so pixels of two frames
+never mix coefficients.
 
 The output frame is ``OUT_W`` x ``OUT_H`` pixels. ``m_axis_tuser`` marks its
 first pixel and ``m_axis_tlast`` the last pixel of each row. A frame whose
@@ -421,16 +422,18 @@ later. It is taken by the first frame whose first source pixel is accepted
 after the request has crossed, which is at most four ``clk`` cycles after the
 write completes. ``COMMIT_PENDING`` is 1 from the write until that frame
 starts, and falls at most five ``pclk`` cycles after the block starts the
-frame: two ``clk`` cycles after its first pixel is accepted, or, for a third
-frame start that waits, once output frame ``N`` has left the generator. A
-``COMMIT`` written while a commit is pending is taken again by the next frame
-start only if ``rst_n`` has cleared the configuration slots since the pending
-commit was taken. Otherwise it changes nothing, and ``COMMIT_PENDING`` then
-falls at most 11 ``pclk`` cycles after the frame start. A commit whose
-``CTRL.CLEAR_ERRORS`` is 1 clears ``ERROR`` when it is taken. ``ERROR``,
-``FRAME_COUNT`` and ``CLK_READY`` are copies that the register file refreshes
-continuously through the same request and acknowledge scheme, so a read can
-lag the ``clk`` side by at most 16 ``pclk`` cycles.
+frame: two ``clk`` cycles after its first pixel is accepted, once the black
+fill of the row before it ends (a short row, or the row that the frame start
+cuts), or, for a third frame start that waits, once output frame ``N`` has
+left the generator. A ``COMMIT`` written while a commit is pending is taken
+again by the next frame start only if ``rst_n`` has cleared the configuration
+slots since the pending commit was taken. Otherwise it changes nothing, and
+``COMMIT_PENDING`` then falls at most 11 ``pclk`` cycles after the block
+starts the frame. A commit whose ``CTRL.CLEAR_ERRORS`` is 1 clears ``ERROR``
+when it is taken. ``ERROR``, ``FRAME_COUNT`` and ``CLK_READY`` are copies that
+the register file refreshes continuously through the same request and
+acknowledge scheme, so a read can lag the ``clk`` side by at most 16 ``pclk``
+cycles.
 
 
 Programming rules
@@ -503,12 +506,12 @@ Throughput
 
 Each output pixel needs six row fetches, three colors at rows ``y0`` and
 ``y0 + 1``. In raster order a color's row changes word about once in eight
-pixels, so sample entries fetched ahead of the head keep the rate at one
-pixel per cycle when the colors share words. ``LOOKAHEAD`` pixels sit between
-allocation and the interpolator head, and each color-row has
-``LOOKAHEAD/8 + 3`` sample entries. The rates below are measured within rows,
-from the first to the last output transfer of each row, with the sink always
-ready.
+pixels, so sample entries fetched ahead of the head keep the rate at about one
+pixel per cycle (at least 0.99, below) when the colors share words.
+``LOOKAHEAD`` pixels sit between allocation and the interpolator head, and
+each color-row has ``LOOKAHEAD/8 + 3`` sample entries. The rates below are
+measured within rows, from the first to the last output transfer of each row,
+with the sink always ready.
 
 .. list-table::
    :header-rows: 1

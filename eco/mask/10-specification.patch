@@ -20,17 +20,17 @@
  A black color fetches nothing.
  
  Otherwise the color reads the samples ``p00 = S(x0, y0)``,
-@@ -272,7 +279,8 @@
- output frame ``N`` is still being produced. A third frame start waits (with
- ``s_axis_tready`` low) until output frame ``N`` has left the generator. Every
- slot of the coordinate pipeline carries its frame's configuration select, so
--pixels of two frames never mix coefficients.
-+pixels of two frames never mix coefficients or mask limits, even in the rows
-+of frame ``N`` that leave after frame ``N + 1`` has started.
+@@ -274,7 +281,8 @@
+ at most one beat after it, and then waits (with ``s_axis_tready`` low) until
+ output frame ``N`` has left the generator. Every slot of the coordinate
+ pipeline carries its frame's configuration select, so pixels of two frames
+-never mix coefficients.
++never mix coefficients or mask limits, even in the rows of frame ``N`` that
++leave after frame ``N + 1`` has started.
  
  The output frame is ``OUT_W`` x ``OUT_H`` pixels. ``m_axis_tuser`` marks its
  first pixel and ``m_axis_tlast`` the last pixel of each row. A frame whose
-@@ -412,6 +420,12 @@
+@@ -414,6 +422,12 @@
       - read
       - [15:0] output frames completed (last pixel transferred)
       - 0
@@ -59,7 +59,7 @@
  
  
  Register port
-@@ -213,8 +214,9 @@
+@@ -216,8 +217,9 @@
         after the reset is asserted, and no APB transfer completes after
         that. The streams carry on with the configuration in use. A commit
         that ``clk`` has not yet taken is withdrawn, and the staging registers
