@@ -143,8 +143,9 @@ pixel per cycle while the line buffer has room, and drops ``s_axis_tready``
 when the writer must wait for the reader (by the rule in the specification,
 Rows and frames, which after a frame start in mid-frame also waits for the
 cut frame's output to pass its rows that were never written), for two cycles
-after each frame start, while it completes a short row, or when a third frame
-would start before the first has left the coordinate generator.
+after each frame start, while it completes a short row, or, after a third
+frame start and at most one beat after it, until the first frame has left the
+coordinate generator.
 
 
 Output stream

@@ -45,7 +45,7 @@
  commit is requested by writing 1 to ``COMMIT``. The request is made at the end
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -154,9 +154,10 @@
+@@ -155,9 +155,10 @@
  ``OUT_W`` pixels in raster order, ``m_axis_tuser`` on its first pixel and
  ``m_axis_tlast`` on the last pixel of each row. ``m_axis_tvalid`` is never
  dropped without a transfer, and the data are held while ``m_axis_tready`` is
@@ -59,7 +59,7 @@
  
  
  Register port
-@@ -216,8 +217,9 @@
+@@ -217,8 +218,9 @@
         after the reset is asserted, and no APB transfer completes after
         that. The streams carry on with the configuration in use. A commit
         that ``clk`` has not yet taken is withdrawn, and the staging registers
